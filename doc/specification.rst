@@ -1,0 +1,474 @@
+Datatype pack engine specification
+==================================
+
+``dtpack`` packs MPI derived datatypes for one 400G port of the NIC send
+path. Firmware compiles each committed datatype into loop microcode and writes
+it into a shared microcode store over AXI4-Lite. A descriptor names a program,
+a 48-bit base address, an instance count and a message identifier, and starts
+one of ``NUM_ENGINES`` sequencer engines. Each engine copies its program into
+a private microcode cache, runs it, and issues one block of 1 to 16 bytes per
+cycle. The blocks are gathered into 64-byte host reads, the responses land in
+the engine's landing buffer, a byte packer compacts the wanted bytes into
+64-byte flits, and a shared arbiter sends the flits north to the packetizer.
+Each finished descriptor posts one completion.
+
+The block is implemented flat in ASAP7 as one sign-off level, in a strip
+between the host DMA unit (south) and the packetizer (north). ``NUM_ENGINES``
+is the sizing parameter, with 6 planned and 3 to 8 allowed.
+
+Ports, registers and the outcome of every conflict are specified in
+*Datatype pack engine interface*. Pin order and the neighbors' contracts are
+in *Datatype pack engine integration notes*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - every unit except ``axil_port``
+   * - ``axil_clk``
+     - 1818 ps (550 MHz)
+     - ``axil_port``
+   * - both ports, mode ``shift``
+     - 10 ns
+     - scan shift, ``scan_en`` = 1
+
+``clk`` and ``axil_clk`` come from one source, with their rising edges aligned
+at every second ``clk`` edge. They are timed as synchronous clocks, so no
+synchronizer is used, and a path between them is single-cycle at 909 ps. The
+crossing uses toggle handshakes in both directions (a request toggle from
+``axil_port`` and a response toggle from the ``clk`` side, each with data held
+steady until the other side answers), so neither side needs to know the phase
+of the other clock. The two clock trees must have the same insertion delay at
+the crossing registers within 20 ps at both the slow and the fast corner,
+and the crossing paths get their own hold repair.
+
+Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
+domain and ``axil_rst_n`` the ``axil_clk`` domain; neither resets the other.
+
+* A handshake on a ``clk`` port counts at a rising edge only when ``rst_n``
+  is high at that edge. Every ``clk`` valid and ready output is low in each
+  cycle that follows an edge at which ``rst_n`` was low. The neighbors share
+  ``rst_n`` and follow the same rule.
+* The ``clk`` domain's state is cleared at every edge that follows one at
+  which ``rst_n`` was low (``rst_n`` is registered once at the west edge and
+  that register drives every synchronous clear). The microcode store, the
+  queues and the caches keep their SRAM contents, but every pointer, tag and
+  valid bit is cleared, so their contents are lost to the logic.
+* ``rst_n`` must be held low for at least two ``clk`` cycles, so that
+  ``axil_port`` sees it at an ``axil_clk`` edge.
+* While ``rst_n`` is low, ``axil_port`` accepts no new access, and an access
+  already accepted completes with SLVERR.
+* While ``axil_rst_n`` is low, every ``s_axil_*`` ready and valid output is
+  low. The core keeps its registers, microcode and traffic. The ``clk`` side
+  drops any access state that it holds for ``axil_port``; a store write that
+  was already issued to the SRAM still completes.
+* After either reset ends, ``s_axil_awready`` and ``s_axil_arready`` stay low
+  until the ``clk`` side is idle.
+
+The host DMA unit and the packetizer share ``rst_n``, so no host read is
+outstanding across a core reset.
+
+Descriptor
+----------
+
+A descriptor is 128 bits, written on ``desc_data`` and queued in the
+256-entry descriptor queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``base``
+     - address of instance 0; loaded into level 0's address
+   * - 79:48
+     - ``count``
+     - number of instances; loaded into level 0's count
+   * - 89:80
+     - ``prog_addr``
+     - store word address of the program's first word
+   * - 95:90
+     - reserved
+     - written as 0, ignored
+   * - 103:96
+     - ``prog_last``
+     - cache index of the program's last word (length minus one)
+   * - 111:104
+     - reserved
+     - written as 0, ignored
+   * - 127:112
+     - ``msg_id``
+     - message identifier, returned on every flit (``m_axis_tuser``) and in
+       the completion
+
+The handle of a program is the pair (``prog_addr``, ``prog_last``). A copy
+takes store words ``prog_addr`` to ``prog_addr + prog_last`` (modulo 1024)
+into cache words 0 to ``prog_last``. A descriptor with a count of zero
+completes at once, with no data and without starting an engine.
+
+Microword
+---------
+
+A microword is 64 bits. It carries its own next address and its own count
+load and decrement, as the J-11 microword does (*J-11 control microcode
+listing*, DEFINE.MCD, sections *Microassembler Word Field Definitions* for the
+next-address field NAF, *Literal Class* for the counter load LCNTR, and
+*Operate Type* for the counter control DC). The sequencer therefore has no
+program counter incrementer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - ``kind``
+     - 0 block, 1 count load, 2 stride load, 3 none
+   * - 61:59
+     - ``level``
+     - loop level that the block addresses or the load writes
+   * - 58:51
+     - ``next``
+     - next word when no closed level survives
+   * - 50:43
+     - ``close``
+     - close mask: bit *i* set when this word ends the body of level *i*
+   * - 42:0
+     - payload
+     - by kind, below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Payload bits
+     - Field
+   * - block
+     - 42:39
+     - ``len``: block length minus one (1 to 16 bytes)
+   * - block
+     - 38:15
+     - ``disp``: signed displacement from the level's address, 24 bits
+   * - block
+     - 14:0
+     - reserved, 0
+   * - count load
+     - 42:35
+     - ``skip_close``: close mask of the loop's closing word (used by the ECO)
+   * - count load
+     - 34:27
+     - ``skip_next``: next address of the loop's closing word (used by the ECO)
+   * - count load
+     - 26:0
+     - ``count``: iteration count, unsigned
+   * - stride load
+     - 42:35
+     - ``target``: loop-back target of the level
+   * - stride load
+     - 34:0
+     - ``stride``: signed, sign-extended to 48 bits
+
+Level 0 is the outermost level and level 7 the innermost. Each level holds a
+count (32 bits), its reload value, a 48-bit address (the start of the current
+iteration), a 48-bit signed stride, an 8-bit loop-back target and a flag that
+is set when the count is 1.
+
+Loop semantics
+--------------
+
+A descriptor starts with level 0 loaded from it (count and reload from
+``count``, address from ``base``) and the sequencer at word 0. Level 0's
+stride and target, and every other level, come from the program. Each cycle
+the sequencer executes one word *W* against the levels as they stood before
+the word (all updates below take effect together at the end of the cycle):
+
+#. Exit decision. Let *C* be ``close``. The levels in *C* whose count-is-1
+   flag is set exit. The survivor *j* is the innermost level in *C* whose flag
+   is clear, that is, the highest-numbered one.
+#. If there is a survivor, level *j* loops back: its count decreases by one,
+   its address becomes address plus stride, and the next word is its
+   ``target``. Every level inner to *j* (*i* > *j*) re-enters: its count
+   becomes its reload value and its address becomes the new address of *j*.
+   Levels outer to *j* are unchanged.
+#. If no level survives (including *C* = 0), the next word is ``next``. If
+   level 0 is in *C* and exits, the descriptor's program is finished.
+#. A block word emits the block at the address of level ``level`` plus
+   ``disp``, of ``len`` + 1 bytes. The address is taken before the word's own
+   updates. Addresses wrap modulo 2^48.
+#. A count load writes count and reload of level ``level`` with ``count``,
+   and the level's address with the address of the enclosing level
+   (``level`` - 1), taken before the word's own updates. A count load on
+   level 0 writes only the count and reload. A stride load writes the level's
+   stride and target.
+#. When a load and a loop-back or re-entry write the same level in one word,
+   the load wins. Programs are not expected to do this.
+
+A count loaded as zero, in the base revision, sets the count-is-1 flag and so
+runs the loop body once, exactly as a count of one. Firmware strips empty
+blocks at commit time, so a zero count does not occur in base programs.
+
+The engine finishes a program only through the exit of level 0. A program
+that never closes level 0 runs for ever; the engine can then only be
+recovered by ``rst_n``.
+
+Example programs (each word's ``next`` is the following word unless
+stated):
+
+* Dense 8-byte elements, count *n*: word 0 is a stride load of level 0 with
+  stride 8 and target 1; word 1 is a block of 8 bytes on level 0 that closes
+  level 0. One block per cycle after the first word.
+* Vector of *b* doubles every *s* bytes (MPI_Type_vector with *n* = count):
+  word 0 loads level 0's stride (*s* x 8) and target 1, word 1 loads level
+  1's count (*b*), word 2 loads level 1's stride (8) and target 3, word 3 is
+  an 8-byte block on level 1 that closes levels 1 and 0, with level 0's
+  target being word 3. Level 1 re-enters at every loop-back of level 0.
+* A struct of an int32 at 0 and a double at 8, extent 16: word 0 loads level
+  0's stride (16) and target 1, word 1 is a 4-byte block with ``disp`` 0, and
+  word 2 is an 8-byte block with ``disp`` 8 that closes level 0.
+
+ECO: skipping a loop whose count is zero
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision reserves ``CONTROL.skip_zero`` (read as 0, writes ignored)
+and the ``skip_close`` and ``skip_next`` fields. The ECO revision makes the
+bit writable. Each engine latches it when a descriptor is dispatched to it,
+so a descriptor keeps one meaning throughout. With it set, a count load of
+zero does not load the level. The word acts as the loop's closing word with
+the loop exiting: the close mask is ``skip_close``, level ``level`` exits
+whatever its flag, the other levels in the mask decide as usual, and
+``skip_next`` is the next word when none survives. No block is emitted.
+
+A level whose reload value is zero re-enters with a zero count when an outer
+level loops back past its count load, and the ECO cannot see that. A program
+that uses the ECO must therefore give every level that encloses a zero-count
+load a loop-back target at or before that load, so that the load runs again
+in every iteration. The microcode compiler enforces this.
+
+Engine
+------
+
+Each engine contains a sequencer with its 256x64 cache, the loop stack, a
+coalescer with a 64-entry block queue, a landing buffer (two 64x256 SRAMs used
+as one array of 64 lines of 512 bits), a byte packer, and an output buffer
+(two 64x256 SRAMs used as 64 flits). The dispatcher hands it a descriptor
+through a one-entry staging register, so the next descriptor is waiting when
+the current program finishes.
+
+Sequencer and loop stack
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop recurrence is one cycle. The cache's read data feeds the exit
+decision directly. In that cycle the close mask and the count-is-1 flags give
+the levels that exit, the survivor is selected, and its precomputed sum
+(address plus stride, formed for all eight levels from registers) is written
+back to it and to every inner level. The next word address, either the
+survivor's target or ``next``, goes straight to the cache's address pins. The
+block register takes the selected level's address, the displacement and the
+length; the 48-bit add of the displacement happens in the next stage,
+outside the loop.
+
+The sequencer stops (the cache re-reads the same word and no level changes)
+when the block FIFO in front of the coalescer cannot take the words already
+in flight. The stop is computed from registers one cycle ahead, so it does
+not lengthen the loop.
+
+At the end of a program the sequencer starts the staged descriptor in the
+next cycle if its program is in the cache, so a run of descriptors on one
+handle loses only the program's own set-up words. The block that the final
+word emits carries the message-end flag; if the final word emits no block,
+an end marker with no bytes takes its place.
+
+Coalescer and block queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each block the coalescer finds the line (address bits 47:6) of its first
+byte *F* and of its last byte *L*, and compares them with the last line
+requested *P*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines requested, in order
+     - New *P*
+   * - *F* = *L* = *P*
+     - none
+     - *P*
+   * - *F* = *L* ≠ *P*
+     - *F*
+     - *F*
+   * - *F* ≠ *L*, *F* = *P*
+     - *L*
+     - *L*
+   * - *F* ≠ *L*, *F* ≠ *P*
+     - *F*, then *L* (even if *L* was requested before), one stall cycle
+     - *L*
+
+A line is requested only when a landing slot is free, and every request takes
+the next slot in order. A block that crosses into a second line is packed
+from the first line and the next slot. Descending patterns therefore request
+some lines twice (stride -8 from 0x144: lines 5, 4 and 5 again for the block
+at 0x13C), which keeps the packer's order simple.
+
+The coalescer writes records into a 64-entry block queue in flops. A record
+is a run of blocks of one length inside one line (offset, length, signed
+spacing, repeat count), with flags for a crossing block, for a step to the
+next slot before the run, and for the message end. Dense data needs one
+record per line. A record with the end flag and no block closes a message
+that emitted no block in its last word.
+
+Landing buffer and byte packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Responses come back in request order for each tag, one 64-byte line each, and
+are written into the landing array at the next slot. The packer reads each
+line once into a pair of registers (current and next line), so a crossing
+block is taken from both. The response write wins over the packer's read in
+the single-port array.
+
+The packer extracts up to 16 bytes per cycle: several blocks of a record at
+once when they are contiguous (spacing equal to length), otherwise one block.
+The bytes are appended to a 64-byte flit register. A full flit is held until
+the next byte or the message end arrives, so that the last flit of every
+message, full or partial, is marked. At the message end the held flit is
+written as the last one; a message that packed no byte writes an empty
+marker instead.
+
+Output buffer and flit port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flit goes into the output array (64 flits). A side queue in flops holds
+each flit's last flag and byte count, and a message queue holds the message
+identifiers. The packer's write wins over the flit read in the single-port
+array. The flit port in the spine grants one engine per cycle, round robin,
+with a reservation of the cycle at which the flit will reach the spine, so
+flits from columns at different distances never meet on the merge chain. The
+flit port posts the completion of a message when its last flit is accepted
+on ``m_axis``, or when its empty marker reaches the port. Only the last flit
+of a message can be partial, and ``m_axis_tkeep`` is then a run of ones from
+bit 0.
+
+Dispatch, microcode store and completions
+-----------------------------------------
+
+The dispatcher takes descriptors from the queue in order. It keeps the handle
+that each engine's cache will hold and gives the descriptor to the first
+engine, round robin from the last one chosen, whose staging register is free
+and whose cache holds the handle; failing that, to the first engine whose
+staging register is free, which then copies the program after its current
+one. A store write clears every tag whose program covers the written word,
+and restarts from the first word any copy in progress of such a program. An
+engine that is running a program keeps its cached copy.
+
+The microcode store is four 256x64 SRAMs, banked by word address bits 9:8. It
+serves one access per cycle: an AXI4-Lite access first, then copy reads round
+robin over the engines. The store SRAM has no write mask, so the low half of
+a word is held in a register and all 64 bits are written with the high half.
+
+Completions are queued in the 256-entry completion queue. The flit port stops
+presenting a last flit while the completion queue has fewer than eight free
+entries.
+
+Host latency and throughput
+---------------------------
+
+The host DMA unit must return every response within 400 cycles of its
+request. Each engine has 64 landing slots.
+
+* Dense 8-byte elements at an 8-byte stride use every byte of each line. One
+  line lasts eight cycles, so 64 slots cover 512 cycles and an engine keeps
+  one block per cycle at 400 cycles of latency. Six engines pack 48 bytes per
+  cycle, and the goal is 99% of 8 bytes per engine per cycle.
+* Contiguous 16-byte blocks use a line every four cycles, so 64 slots cover
+  256 cycles. At 400 cycles of latency one engine averages at most 256 blocks
+  per 400 cycles (0.64 block per cycle); full rate needs a latency of no more
+  than about 256 cycles less the block's own request and response stages.
+  Six such engines are limited by the host bus (one line per cycle) first.
+* One block per line needs a write and a read per line in the single-port
+  landing array, so a lone engine runs at no more than one block every two
+  cycles, and at 400 cycles of latency at 64 / 400 = 0.16 block per cycle.
+
+The packer extracts up to 16 bytes per cycle against the 8 that dense data
+needs, which leaves half its rate for the cycles lost to response writes and
+flit reads.
+
+Clock gating and scan
+---------------------
+
+Clock gates are the kit's ICG cells behind ``clock_gate``, with their test
+enable on ``scan_en``. The register file, each loop-stack level (enabled while
+the level is in use), the block queue entries and each idle engine are gated.
+No gate enable is taken from the cache's read data.
+
+Scan is full scan with mux-D flops (SDFH, which has only QN, so chains
+invert). The flops are swapped after the floorplan and stitched by location
+after global placement. There are 32 chains; each holds flops of one clock
+domain, so no lockup latch is needed.
+
+Floorplan
+---------
+
+The core is a strip about 4.5 times as wide as it is tall, sized at 56%
+utilization (standard cells and macros over the core) from the synthesized
+area. From west to east it holds the control column, engines 0 to
+ceil(N/2) - 1, the spine, and the remaining engines. The control column holds
+``axil_port``, ``csr``, the microcode store, both queues and the dispatcher,
+next to the west pins. The spine holds ``host_port`` (south) and
+``flit_port`` (north), under and over the host and flit pins in the middle of
+the south and north edges. The east edge has no pins.
+
+Each engine is a column about 82 um wide. Its landing SRAMs sit on the south
+edge and its output SRAMs on the north edge, each pair mirrored so that both
+pin edges face one channel between them, which holds that buffer's registers
+and one hold buffer per SRAM input. The cache and the engine logic fill the
+middle band. An engine column stacks 46.8 + 42.0 + 46.8 = 135.6 um of
+macros, so the floorplan fails when the core is less than 150 um tall. The
+response bus runs along the south band and the flit bus along the north band,
+each re-registered once per engine column; the flit bus is a merge chain, so
+one 512-bit bus crosses each column.
+
+Power uses M1 and M2 rails, an M8 and M9 mesh, via stacks between them, and
+M5 straps over the SRAMs to reach their M4 pins. Signals route on M1 to M7.
+Static IR drop must stay within 3% per rail with each SRAM taken as 3 mW, fed
+from points on M9 at the chip grid's pitch.
+
+Loop path budget
+~~~~~~~~~~~~~~~~
+
+The path from the cache's read data to the cache's address pins, the level
+registers and the block register sets the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 909
+   * - setup uncertainty
+     - 27
+   * - cache clock-to-output (218 ps, typical only, +10%)
+     - 240
+   * - cache address setup (50 ps, +10%)
+     - 55
+   * - 5% OCV on the logic and the uncommon clock
+     - about 30
+   * - held back for the ECO
+     - 100
+   * - left for exit decision, selection and wire
+     - about 457
+
+The base revision must close this path with at least 100 ps of slack at the
+slow corner after routing. Hold repair must not put buffers on it: the other
+sources of the cache address (copy and start) get their hold delay before
+their multiplexer.
