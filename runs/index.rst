@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner in ps, hold at the fast corner; area is the core's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engines
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - r01
+     - 3 to 6
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r01_sizing.rst``
+   * - r02
+     - 6
+     - placement
+     - +73.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 135,304
+     - ``r02_six_engines_placed.rst``
