@@ -1,0 +1,1462 @@
+`timescale 1ns/1ps
+
+module dtpack_tb;
+
+  import dtpack_pkg::*;
+  import dtpack_model_pkg::*;
+  import dtpack_tb_pkg::*;
+
+  // clocks
+
+  real period_ns = 0.909;
+  real drive_delay = 0.18;
+  logic clk = 1'b0;
+  logic axil_clk = 1'b0;
+
+  initial begin
+    real high_ns, low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    drive_delay = period_ns / 5.0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // design ports
+
+  logic rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  logic host_req_valid;
+  logic host_req_ready = 1'b0;
+  logic [47:0] host_req_addr;
+  logic [2:0] host_req_tag;
+  logic host_rsp_valid = 1'b0;
+  logic host_rsp_ready;
+  logic [511:0] host_rsp_data = '0;
+  logic [2:0] host_rsp_tag = '0;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [511:0] m_axis_tdata;
+  logic [63:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [2:0] m_axis_tid;
+  logic [15:0] m_axis_tuser;
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic [127:0] desc_data = '0;
+  logic cpl_valid;
+  logic cpl_ready = 1'b0;
+  logic [31:0] cpl_data;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [15:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [15:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  dtpack dut (
+    .clk(clk),
+    .axil_clk(axil_clk),
+    .rst_n(rst_n),
+    .axil_rst_n(axil_rst_n),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_addr(host_req_addr),
+    .host_req_tag(host_req_tag),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_ready(host_rsp_ready),
+    .host_rsp_data(host_rsp_data),
+    .host_rsp_tag(host_rsp_tag),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tuser(m_axis_tuser),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+
+  string test_name = "workload";
+  bit failed = 1'b0;
+  int engines = 0;
+  longint cycle = 0;
+  longint run_start = 0;
+  longint cycle_limit = 3_000_000;
+  int watchdog_cycles = 20_000;
+  longint core_progress = 0;
+  longint axil_progress = 0;
+
+  RegisterFile registers = new(6);
+  MessageRecord messages[int];
+  MessageRecord pending[$];
+  MessageRecord presented = null;
+  int next_id = 1;
+  int next_order = 0;
+  int outstanding = 0;
+  int desc_gap_percent = 0;
+  longint descriptors_accepted = 0;
+
+  address_t host_seen[8][$];
+  address_t host_queue_address[8][$];
+  longint host_queue_due[8][$];
+  longint host_last_due[8] = '{default: 0};
+  int host_latency_min = 20;
+  int host_latency_max = 20;
+  int host_pick = 0;
+  int host_presented_tag = 0;
+  bit host_presenting = 1'b0;
+  int engine_last_order[8] = '{default: -1};
+
+  ReadyPattern request_pattern = new(100);
+  ReadyPattern flit_pattern = new(100);
+  ReadyPattern completion_pattern = new(100);
+  ReadyPattern write_response_pattern = new(100);
+  ReadyPattern read_response_pattern = new(100);
+
+  longint requests_accepted = 0;
+  longint responses_sent = 0;
+  longint flits_accepted = 0;
+  longint bytes_accepted = 0;
+  longint last_flits = 0;
+  longint data_completions = 0;
+  longint completions = 0;
+  longint completions_since_reset = 0;
+
+  bit measuring = 1'b0;
+  longint measure_from = 0;
+  longint measure_to = 0;
+  longint measure_start_cycle = -1;
+  longint measure_start_bytes = 0;
+  longint measure_end_cycle = -1;
+  longint measure_end_bytes = 0;
+
+  bit core_low_previous = 1'b0;
+  int core_high_run = 0;
+  bit request_waiting = 1'b0;
+  logic [50:0] request_held = '0;
+  bit flit_waiting = 1'b0;
+  logic [595:0] flit_held = '0;
+  bit completion_waiting = 1'b0;
+  logic [31:0] completion_held = '0;
+
+  bit axil_low_previous = 1'b0;
+  int write_token = 0;
+  int read_token = 0;
+  bit write_busy = 1'b0;
+  bit read_busy = 1'b0;
+  bit write_in_flight = 1'b0;
+  bit read_in_flight = 1'b0;
+  int forked_response = 0;
+  logic [31:0] forked_data = '0;
+  bit aw_fire = 1'b0;
+  bit w_fire = 1'b0;
+  bit b_fire = 1'b0;
+  bit ar_fire = 1'b0;
+  bit r_fire = 1'b0;
+  logic [1:0] b_resp = '0;
+  logic [1:0] r_resp = '0;
+  logic [31:0] r_data = '0;
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int ar_count = 0;
+  int r_count = 0;
+  bit b_waiting = 1'b0;
+  logic [1:0] b_held = '0;
+  bit r_waiting = 1'b0;
+  logic [33:0] r_held = '0;
+  byte response_order[$];
+
+  // failure
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+      $fatal(1, "%s", reason);
+    end
+  endfunction
+
+  // messages and predictions
+
+  function automatic void add_candidate(MessageRecord m, Datatype source, address_t base, logic [31:0] count);
+    Candidate c = new();
+    Sequencer sequencer = new();
+    block_t map[$];
+    c.source = source;
+    c.prediction = sequencer.run(source.words, base, count);
+    if (c.prediction.error != "") fail($sformatf("model: %s: %s", source.name, c.prediction.error));
+    source.type_map(base, longint'(count), map);
+    if (map.size() != c.prediction.blocks.size())
+      fail($sformatf("type map of %s has %0d blocks, its program emits %0d", source.name, map.size(),
+                     c.prediction.blocks.size()));
+    foreach (map[i]) begin
+      if (map[i].address !== c.prediction.blocks[i].address || map[i].length != c.prediction.blocks[i].length)
+        fail($sformatf("type map of %s: block %0d is %h+%0d, its program emits %h+%0d", source.name, i,
+                       map[i].address, map[i].length, c.prediction.blocks[i].address, c.prediction.blocks[i].length));
+      for (int k = 0; k < map[i].length; k++) c.reference.push_back(host_byte(map[i].address + address_t'(k)));
+    end
+    m.candidates.push_back(c);
+  endfunction
+
+  function automatic MessageRecord make_message(Datatype source, address_t base, logic [31:0] count, string label);
+    MessageRecord m = new();
+    if (next_id > 16'hFFFF) fail("bench: message identifiers exhausted");
+    m.id = next_id++;
+    m.label = label;
+    m.descriptor = descriptor(base, count, source.store_address, source.last(), m.id);
+    m.zero_count = (count == 0);
+    if (!m.zero_count) add_candidate(m, source, base, count);
+    messages[m.id] = m;
+    return m;
+  endfunction
+
+  function automatic address_t random_address();
+    return {16'($urandom()), 32'($urandom())};
+  endfunction
+
+  function automatic void submit(MessageRecord m);
+    pending.push_back(m);
+  endfunction
+
+  function automatic MessageRecord send(Datatype source, address_t base, logic [31:0] count, string label);
+    MessageRecord m = make_message(source, base, count, label);
+    submit(m);
+    return m;
+  endfunction
+
+  // flit check against the model's flit of the same index
+
+  function automatic string flit_mismatch(Prediction p, int index);
+    logic [511:0] data;
+    logic [63:0] keep;
+    bit last;
+    if (index >= p.flit_count()) return $sformatf("flit %0d, but the model has %0d flits", index, p.flit_count());
+    p.flit(index, data, keep, last);
+    if (m_axis_tkeep !== keep) return $sformatf("flit %0d: tkeep %h, expected %h", index, m_axis_tkeep, keep);
+    if (m_axis_tlast !== last) return $sformatf("flit %0d: tlast %b, expected %b", index, m_axis_tlast, last);
+    for (int k = 0; k < 64; k++) begin
+      if (keep[k] && m_axis_tdata[8*k +: 8] !== data[8*k +: 8])
+        return $sformatf("flit %0d: byte %0d is %h, expected %h", index, k, m_axis_tdata[8*k +: 8], data[8*k +: 8]);
+    end
+    return "";
+  endfunction
+
+  function automatic void check_flit();
+    MessageRecord m;
+    int id = int'(m_axis_tuser);
+    int engine = int'(m_axis_tid);
+    string reasons[$];
+    Candidate kept[$];
+    int size = 0;
+    flits_accepted++;
+    core_progress = cycle;
+    if (!messages.exists(id)) fail($sformatf("flit for unknown message %0d", id));
+    m = messages[id];
+    if (m.dead) fail($sformatf("flit of message %0d after the core reset that dropped it", id));
+    if (!m.accepted) fail($sformatf("flit of message %0d before its descriptor was accepted", id));
+    if (m.completed) fail($sformatf("flit of message %0d after its completion", id));
+    if (m.last_seen) fail($sformatf("flit of message %0d after its last flit", id));
+    if (m.zero_count) fail($sformatf("flit of message %0d, a descriptor with a count of zero", id));
+    if (engine >= engines) fail($sformatf("flit of message %0d with tid %0d, beyond %0d engines", id, engine, engines));
+    if (m.engine < 0) begin
+      m.engine = engine;
+      if (m.order <= engine_last_order[engine])
+        fail($sformatf("message %0d on engine %0d started after a later descriptor", id, engine));
+      engine_last_order[engine] = m.order;
+    end else if (m.engine != engine) begin
+      fail($sformatf("flit of message %0d with tid %0d, earlier flits on %0d", id, engine, m.engine));
+    end
+    foreach (m.candidates[i]) begin
+      string reason = flit_mismatch(m.candidates[i].prediction, m.flits);
+      if (reason == "") kept.push_back(m.candidates[i]);
+      else reasons.push_back(reason);
+    end
+    if (kept.size() == 0) fail($sformatf("message %0d (%s): %s", id, m.label, reasons[0]));
+    m.candidates = kept;
+    for (int k = 0; k < 64; k++) begin
+      if (m_axis_tkeep[k]) begin
+        m.received.push_back(m_axis_tdata[8*k +: 8]);
+        size++;
+      end
+    end
+    m.flits++;
+    m.offset += size;
+    bytes_accepted += size;
+    if (measuring) begin
+      if (measure_start_cycle < 0 && bytes_accepted >= measure_from) begin
+        measure_start_cycle = cycle;
+        measure_start_bytes = bytes_accepted;
+      end
+      if (measure_end_cycle < 0 && bytes_accepted >= measure_to) begin
+        measure_end_cycle = cycle;
+        measure_end_bytes = bytes_accepted;
+      end
+    end
+    if (m_axis_tlast) begin
+      m.last_seen = 1'b1;
+      m.last_cycle = cycle;
+      last_flits++;
+      if (m.received.size() != m.candidates[0].reference.size())
+        fail($sformatf("message %0d packed %0d bytes, its type map has %0d", id, m.received.size(),
+                       m.candidates[0].reference.size()));
+      foreach (m.received[i]) begin
+        if (m.received[i] !== m.candidates[0].reference[i])
+          fail($sformatf("message %0d: packed byte %0d is %h, the type map gives %h", id, i, m.received[i],
+                         m.candidates[0].reference[i]));
+      end
+      m.received.delete();
+    end
+  endfunction
+
+  // host requests of one message, in order on its engine's tag
+  function automatic void check_requests(MessageRecord m);
+    Prediction p = m.candidates[0].prediction;
+    int e = m.engine;
+    for (int i = 0; i < p.lines.size(); i++) begin
+      address_t seen;
+      if (host_seen[e].size() == 0)
+        fail($sformatf("message %0d on engine %0d: host request %0d of %0d (line %h) never came", m.id, e, i,
+                       p.lines.size(), p.lines[i]));
+      seen = host_seen[e].pop_front();
+      if (seen !== p.lines[i])
+        fail($sformatf("message %0d on engine %0d: host request %0d is %h, expected %h", m.id, e, i, seen, p.lines[i]));
+    end
+  endfunction
+
+  function automatic void check_completion();
+    MessageRecord m;
+    int id = int'(cpl_data[CPL_MSG_ID_HI:CPL_MSG_ID_LO]);
+    int engine = int'(cpl_data[CPL_ENGINE_HI:CPL_ENGINE_LO]);
+    bit no_data = cpl_data[CPL_NO_DATA];
+    completions++;
+    completions_since_reset++;
+    core_progress = cycle;
+    if (cpl_data[31:20] != 0) fail($sformatf("completion %h has reserved bits set", cpl_data));
+    if (!messages.exists(id)) fail($sformatf("completion for unknown message %0d", id));
+    m = messages[id];
+    if (m.dead) fail($sformatf("completion of message %0d after the core reset that dropped it", id));
+    if (!m.accepted) fail($sformatf("completion of message %0d before its descriptor was accepted", id));
+    if (m.completed) fail($sformatf("second completion of message %0d", id));
+    if (m.zero_count) begin
+      if (engine != 0 || !no_data)
+        fail($sformatf("completion of zero-count message %0d: engine %0d no_data %b, expected 0 and 1", id, engine, no_data));
+    end else begin
+      if (engine >= engines) fail($sformatf("completion of message %0d names engine %0d", id, engine));
+      if (m.engine < 0) begin
+        Candidate kept[$];
+        if (!no_data) fail($sformatf("completion of message %0d without no_data, but no flit came", id));
+        foreach (m.candidates[i]) if (m.candidates[i].prediction.bytes.size() == 0) kept.push_back(m.candidates[i]);
+        if (kept.size() == 0)
+          fail($sformatf("message %0d (%s) completed with no_data, the model expects %0d bytes", id, m.label,
+                         m.total_bytes()));
+        m.candidates = kept;
+        m.engine = engine;
+      end else begin
+        if (engine != m.engine) fail($sformatf("completion of message %0d names engine %0d, its flits came from %0d", id, engine, m.engine));
+        if (no_data) fail($sformatf("completion of message %0d has no_data set after %0d flits", id, m.flits));
+        if (!m.last_seen) fail($sformatf("completion of message %0d before its last flit", id));
+        if (m.last_cycle >= cycle) fail($sformatf("completion of message %0d in the cycle of its last flit", id));
+        data_completions++;
+        check_requests(m);
+      end
+    end
+    if (cpl_data !== completion(id, m.zero_count ? 0 : m.engine, m.total_bytes() == 0))
+      fail($sformatf("completion %h of message %0d differs from the model's", cpl_data, id));
+    m.completed = 1'b1;
+    m.complete_cycle = cycle;
+    outstanding--;
+    foreach (m.candidates[i]) begin
+      Candidate c = m.candidates[i];
+      c.reference.delete();
+    end
+  endfunction
+
+  // a core reset drops the messages in flight and the host's reads
+
+  function automatic void core_reset_seen();
+    foreach (messages[id]) begin
+      MessageRecord m = messages[id];
+      if (m.accepted && !m.completed && !m.dead) begin
+        m.dead = 1'b1;
+        outstanding--;
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      host_seen[e].delete();
+      host_queue_address[e].delete();
+      host_queue_due[e].delete();
+      host_last_due[e] = 0;
+      engine_last_order[e] = -1;
+    end
+    host_presenting = 1'b0;
+    if (presented != null) pending.push_front(presented);
+    presented = null;
+    completions_since_reset = 0;
+    registers.core_reset();
+  endfunction
+
+  // agents on clk
+
+  task automatic descriptor_side();
+    if (desc_valid && desc_ready) begin
+      presented.accepted = 1'b1;
+      presented.accept_cycle = cycle;
+      presented.order = next_order++;
+      outstanding++;
+      descriptors_accepted++;
+      core_progress = cycle;
+      presented = null;
+    end
+    if (presented == null) begin
+      if (pending.size() > 0 && $urandom_range(99) >= desc_gap_percent) begin
+        presented = pending.pop_front();
+        desc_valid <= 1'b1;
+        desc_data <= presented.descriptor;
+      end else begin
+        desc_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  task automatic host_request_side();
+    if (host_req_valid && host_req_ready) begin
+      int tag = int'(host_req_tag);
+      longint due;
+      if (host_req_addr[5:0] != 0) fail($sformatf("host request %h is not a line address", host_req_addr));
+      if (tag >= engines) fail($sformatf("host request with tag %0d, beyond %0d engines", tag, engines));
+      host_seen[tag].push_back(host_req_addr);
+      due = cycle + host_latency_min + $urandom_range(host_latency_max - host_latency_min);
+      if (due <= host_last_due[tag]) due = host_last_due[tag] + 1;
+      host_last_due[tag] = due;
+      host_queue_address[tag].push_back(host_req_addr);
+      host_queue_due[tag].push_back(due);
+      requests_accepted++;
+      core_progress = cycle;
+    end
+  endtask
+
+  task automatic host_response_side();
+    if (host_presenting && host_rsp_ready) begin
+      void'(host_queue_address[host_presented_tag].pop_front());
+      void'(host_queue_due[host_presented_tag].pop_front());
+      host_presenting = 1'b0;
+      responses_sent++;
+      core_progress = cycle;
+    end
+    if (!host_presenting) begin
+      for (int i = 0; i < 8 && !host_presenting; i++) begin
+        int tag = (host_pick + i) % 8;
+        if (host_queue_due[tag].size() > 0 && host_queue_due[tag][0] <= cycle) begin
+          host_rsp_valid <= 1'b1;
+          host_rsp_tag <= 3'(tag);
+          host_rsp_data <= host_line(host_queue_address[tag][0]);
+          host_presenting = 1'b1;
+          host_presented_tag = tag;
+          host_pick = tag + 1;
+        end
+      end
+      if (!host_presenting) host_rsp_valid <= 1'b0;
+    end
+  endtask
+
+  // outputs during and after a core reset, and held data until ready
+  function automatic void check_core_outputs();
+    if (core_low_previous && (host_req_valid || host_rsp_ready || m_axis_tvalid || desc_ready || cpl_valid))
+      fail($sformatf("clk outputs high after an edge with rst_n low: host_req_valid %b host_rsp_ready %b m_axis_tvalid %b desc_ready %b cpl_valid %b",
+                     host_req_valid, host_rsp_ready, m_axis_tvalid, desc_ready, cpl_valid));
+    if (core_high_run >= 3 && !host_rsp_ready) fail("host_rsp_ready low out of reset");
+    if (request_waiting && (!host_req_valid || {host_req_addr, host_req_tag} !== request_held))
+      fail("host request dropped or changed before host_req_ready");
+    if (flit_waiting && (!m_axis_tvalid || {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser} !== flit_held))
+      fail("flit dropped or changed before m_axis_tready");
+    if (completion_waiting && (!cpl_valid || cpl_data !== completion_held))
+      fail("completion dropped or changed before cpl_ready");
+  endfunction
+
+  always @(posedge clk) begin : core_side
+    bit core_up;
+    cycle = cycle + 1;
+    core_up = rst_n;
+    if (!core_up && !core_low_previous) core_reset_seen();
+    check_core_outputs();
+
+    if (core_up) begin
+      descriptor_side();
+      host_request_side();
+      host_response_side();
+      if (m_axis_tvalid && m_axis_tready) check_flit();
+      if (cpl_valid && cpl_ready) check_completion();
+      if (last_flits - data_completions > 256)
+        fail($sformatf("%0d last flits accepted with their completions not taken, beyond the completion queue",
+                       last_flits - data_completions));
+    end else begin
+      desc_valid <= 1'b0;
+      host_rsp_valid <= 1'b0;
+    end
+    host_req_ready <= core_up && request_pattern.next();
+    m_axis_tready <= core_up && flit_pattern.next();
+    cpl_ready <= core_up && completion_pattern.next();
+
+    request_waiting = core_up && host_req_valid && !host_req_ready;
+    request_held = {host_req_addr, host_req_tag};
+    flit_waiting = core_up && m_axis_tvalid && !m_axis_tready;
+    flit_held = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser};
+    completion_waiting = core_up && cpl_valid && !cpl_ready;
+    completion_held = cpl_data;
+    core_low_previous = !core_up;
+    core_high_run = core_up ? core_high_run + 1 : 0;
+
+    // watchdog
+    if (cycle - run_start > cycle_limit) fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+    if ((outstanding > 0 || pending.size() > 0 || write_busy || read_busy) &&
+        cycle - core_progress > watchdog_cycles && cycle - axil_progress > watchdog_cycles)
+      fail($sformatf("watchdog: no handshake for %0d cycles with %0d messages open", watchdog_cycles, outstanding));
+  end
+
+  // AXI4-Lite side
+
+
+  always @(posedge axil_clk) begin : axil_side
+    bit port_up, aw, w, b, ar, r;
+    port_up = axil_rst_n;
+    if (axil_low_previous && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail("AXI4-Lite ready or valid high after an edge with axil_rst_n low");
+    if (b_waiting && (!s_axil_bvalid || s_axil_bresp !== b_held)) fail("bvalid dropped or bresp changed before bready");
+    if (r_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_held))
+      fail("rvalid dropped or read data changed before rready");
+
+    aw_fire <= 1'b0;
+    w_fire <= 1'b0;
+    b_fire <= 1'b0;
+    ar_fire <= 1'b0;
+    r_fire <= 1'b0;
+    if (!port_up) begin
+      write_in_flight <= 1'b0;
+      read_in_flight <= 1'b0;
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+    end else begin
+      // an access is taken only at an edge with rst_n high, so the master keeps its valid up otherwise
+      aw = s_axil_awvalid && s_axil_awready && rst_n;
+      w = s_axil_wvalid && s_axil_wready && rst_n;
+      b = s_axil_bvalid && s_axil_bready;
+      ar = s_axil_arvalid && s_axil_arready && rst_n;
+      r = s_axil_rvalid && s_axil_rready;
+      if (b) begin
+        if (aw_count <= b_count || w_count <= b_count) fail("write response without an accepted write");
+        if (s_axil_bresp != RESP_OKAY && s_axil_bresp != RESP_SLVERR) fail($sformatf("bresp %0d", s_axil_bresp));
+        b_count++;
+        response_order.push_back("W");
+      end
+      if (r) begin
+        if (ar_count <= r_count) fail("read response without an accepted read");
+        if (s_axil_rresp != RESP_OKAY && s_axil_rresp != RESP_SLVERR) fail($sformatf("rresp %0d", s_axil_rresp));
+        r_count++;
+        response_order.push_back("R");
+      end
+      if (aw) aw_count++;
+      if (w) w_count++;
+      if (ar) ar_count++;
+      if (aw || w || b || ar || r) axil_progress = cycle;
+      write_in_flight <= aw_count > b_count && w_count > b_count;
+      read_in_flight <= ar_count > r_count;
+      aw_fire <= aw;
+      w_fire <= w;
+      b_fire <= b;
+      ar_fire <= ar;
+      r_fire <= r;
+      b_resp <= s_axil_bresp;
+      r_resp <= s_axil_rresp;
+      r_data <= s_axil_rdata;
+    end
+    s_axil_bready <= port_up && write_response_pattern.next();
+    s_axil_rready <= port_up && read_response_pattern.next();
+    b_waiting = port_up && s_axil_bvalid && !s_axil_bready;
+    b_held = s_axil_bresp;
+    r_waiting = port_up && s_axil_rvalid && !s_axil_rready;
+    r_held = {s_axil_rresp, s_axil_rdata};
+    axil_low_previous = !port_up;
+  end
+
+  // test threads act a fixed delay after an edge, never at it
+
+  task automatic clk_tick(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(drive_delay);
+    end
+  endtask
+
+  task automatic axil_tick(int count = 1);
+    repeat (count) begin
+      @(posedge axil_clk);
+      #(drive_delay);
+    end
+  endtask
+
+  // response is -1 when an axil_rst_n pulse dropped the access
+  task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output int response);
+    int token;
+    while (write_busy) axil_tick();
+    write_busy = 1'b1;
+    token = ++write_token;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    response = -1;
+    forever begin
+      axil_tick();
+      if (write_token != token) return;
+      if (aw_fire) s_axil_awvalid = 1'b0;
+      if (w_fire) s_axil_wvalid = 1'b0;
+      if (b_fire) begin
+        response = int'(b_resp);
+        break;
+      end
+    end
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [15:0] address, output logic [31:0] data, output int response);
+    int token;
+    while (read_busy) axil_tick();
+    read_busy = 1'b1;
+    token = ++read_token;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    response = -1;
+    data = '0;
+    forever begin
+      axil_tick();
+      if (read_token != token) return;
+      if (ar_fire) begin
+        s_axil_arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        response = int'(r_resp);
+        data = r_data;
+        break;
+      end
+    end
+    read_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int response;
+    logic [1:0] expected;
+    axil_write(address, data, strobe, response);
+    expected = registers.write(address, data, strobe);
+    if (response != int'(expected))
+      fail($sformatf("write of %h to %h with strobes %b: response %0d, expected %0d", data, address, strobe,
+                     response, expected));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    int response;
+    logic [31:0] expected, mask;
+    logic [1:0] expected_response;
+    axil_read(address, data, response);
+    expected_response = registers.read(address, expected, mask);
+    if (response != int'(expected_response))
+      fail($sformatf("read of %h: response %0d, expected %0d", address, response, expected_response));
+    if (((data ^ expected) & mask) != 0)
+      fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (((data ^ value) & mask) != 0) fail($sformatf("register %h reads %h, expected %h", address, data, value & mask));
+  endtask
+
+  task automatic set_enable(bit enable);
+    reg_write(REG_CONTROL, 32'(enable));
+  endtask
+
+  task automatic write_program(Datatype t, int address);
+    t.store_address = address;
+    foreach (t.words[i]) begin
+      logic [15:0] byte_address = STORE_BASE + 16'(8 * ((address + i) % STORE_WORDS));
+      reg_write(byte_address, t.words[i][31:0]);
+      reg_write(byte_address + 16'd4, t.words[i][63:32]);
+    end
+  endtask
+
+  task automatic reset_both(int count = 8);
+    axil_drop();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    clk_tick(count);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    clk_tick(2);
+  endtask
+
+  // the master drops whatever it was doing
+  function automatic void axil_drop();
+    write_token++;
+    read_token++;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+  endfunction
+
+  task automatic axil_reset_pulse(int count);
+    axil_drop();
+    axil_rst_n = 1'b0;
+    axil_tick(count);
+    axil_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_quiet(int limit = 400_000);
+    longint start = cycle;
+    while (outstanding > 0 || pending.size() > 0 || presented != null) begin
+      clk_tick();
+      if (cycle - start > limit) fail($sformatf("watchdog: traffic not finished after %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_flits(longint count, int limit = 100_000);
+    longint start = cycle;
+    while (flits_accepted < count) begin
+      clk_tick();
+      if (cycle - start > limit) fail($sformatf("watchdog: %0d flits not reached", count));
+    end
+  endtask
+
+  task automatic read_engines();
+    logic [31:0] data;
+    int response;
+    axil_read(REG_CONFIG, data, response);
+    if (response != 0) fail($sformatf("CONFIG read: response %0d", response));
+    set_engines(data);
+  endtask
+
+  function automatic void set_engines(logic [31:0] data);
+    engines = int'(data[3:0]);
+    if (data[31:4] != 0 || engines < 3 || engines > 8) fail($sformatf("CONFIG reads %h, not 3 to 8 engines", data));
+    registers.engines = engines;
+  endfunction
+
+  task automatic check_idle();
+    logic [31:0] data;
+    clk_tick(16);
+    for (int e = 0; e < 8; e++) begin
+      if (host_seen[e].size() != 0)
+        fail($sformatf("engine %0d made %0d host requests that no message explains, first %h", e,
+                       host_seen[e].size(), host_seen[e][0]));
+      if (host_queue_address[e].size() != 0) fail($sformatf("engine %0d left %0d host reads unanswered", e, host_queue_address[e].size()));
+    end
+    reg_read(REG_STATUS, data);
+    if (data[7:0] != 0 || !data[16] || !data[17]) fail($sformatf("STATUS reads %h when idle", data));
+    reg_expect(REG_DESC_LEVEL, 0);
+    reg_expect(REG_CPL_LEVEL, 0);
+    reg_expect(REG_DONE_COUNT, 32'(completions_since_reset));
+    reg_expect(REG_CONTROL, 32'(registers.enable));
+  endtask
+
+  function automatic void set_latency(int minimum, int maximum);
+    host_latency_min = minimum;
+    host_latency_max = maximum;
+  endfunction
+
+  function automatic void all_ready();
+    request_pattern.set(100);
+    flit_pattern.set(100);
+    completion_pattern.set(100);
+    write_response_pattern.set(100);
+    read_response_pattern.set(100);
+    desc_gap_percent = 0;
+  endfunction
+
+  // background register reads, where SLVERR is allowed across a core reset
+  bit background_stop = 1'b0;
+  bit background_running = 1'b0;
+  int background_reads = 0;
+
+  task automatic background_traffic(bit core_reset_allowed);
+    logic [15:0] addresses[$] = '{REG_ID, REG_CONFIG, STORE_BASE, STORE_BASE + 16'd4, STORE_BASE + 16'd12};
+    background_running = 1'b1;
+    while (!background_stop) begin
+      logic [15:0] address = addresses[$urandom_range(addresses.size() - 1)];
+      logic [31:0] data, expected, mask;
+      int response;
+      axil_read(address, data, response);
+      if (core_reset_allowed && response == int'(RESP_SLVERR)) begin
+        if (data != 0) fail($sformatf("read of %h refused across rst_n returned %h, not 0", address, data));
+      end else if (response >= 0) begin
+        void'(registers.read(address, expected, mask));
+        if (response != 0) fail($sformatf("background read of %h: response %0d", address, response));
+        if (((data ^ expected) & mask) != 0) fail($sformatf("background read of %h: %h, expected %h", address, data, expected));
+      end
+      background_reads++;
+      axil_tick($urandom_range(3));
+    end
+    background_running = 1'b0;
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    while (background_running) clk_tick();
+    background_stop = 1'b0;
+  endtask
+
+  function automatic void start_measure(longint total, int parts);
+    measuring = 1'b1;
+    measure_from = bytes_accepted + total / parts;
+    measure_to = bytes_accepted + total - total / parts;
+    measure_start_cycle = -1;
+    measure_end_cycle = -1;
+  endfunction
+
+  function automatic real measured_rate();
+    if (measure_start_cycle < 0 || measure_end_cycle <= measure_start_cycle) fail("measurement window not reached");
+    return real'(measure_end_bytes - measure_start_bytes) / real'(measure_end_cycle - measure_start_cycle);
+  endfunction
+
+  // runs
+
+  // dense 8-byte elements on every engine at 400 cycles of host latency
+  task automatic test_workload();
+    Datatype dense = TypeFactory::dense("dense8", 8, 8);
+    int per_engine = 16;
+    int elements = 384;
+    int in_window[8];
+    longint total, start;
+    real rate;
+    Sequencer sequencer = new();
+    Prediction ideal;
+    write_program(dense, 0);
+    set_latency(400, 400);
+    set_enable(1);
+    total = longint'(engines) * per_engine * elements * 8;
+    start_measure(total, 16);
+    start = cycle;
+    for (int i = 0; i < engines * per_engine; i++) begin
+      void'(send(dense, 48'h1000_0000 + 48'(i) * 48'h1_0000, elements, "dense"));
+    end
+    wait_quiet();
+    foreach (in_window[e]) in_window[e] = 0;
+    foreach (messages[id]) begin
+      if (messages[id].complete_cycle >= measure_start_cycle && messages[id].complete_cycle <= measure_end_cycle)
+        in_window[messages[id].engine]++;
+    end
+    rate = measured_rate();
+    ideal = sequencer.run(dense.words, 0, elements);
+    $display("workload: %0d bytes in cycles %0d to %0d; the model needs %0d sequencer cycles per descriptor",
+             measure_end_bytes - measure_start_bytes, measure_start_cycle, measure_end_cycle, ideal.cycles());
+    for (int e = 0; e < engines; e++) begin
+      $display("workload: engine %0d finished %0d descriptors in the window", e, in_window[e]);
+      if (in_window[e] < 10) $display("workload: note, engine %0d has fewer than 10 descriptors in the window", e);
+    end
+    $display("workload: %.3f bytes per engine per cycle", rate / engines);
+    $display("FIGURE pack_bytes_per_cycle %.4f", rate);
+    $display("FIGURE engines %0d", engines);
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // random datatypes and the specification's examples
+  task automatic test_random();
+    TypeFactory factory = new();
+    Datatype types[$];
+    Datatype descending = TypeFactory::dense("descending", 8, -8);
+    Datatype wrap = TypeFactory::dense("wrap16", 16, 16);
+    MessageRecord batch[$];
+    int cursor = 1000;
+    int used = 0;
+    longint start;
+    types.push_back(descending);
+    types.push_back(wrap);
+    types.push_back(TypeFactory::vector("vector", 3, 5));
+    types.push_back(TypeFactory::pair("pair"));
+    types.push_back(TypeFactory::indexed("indexed"));
+    types.push_back(TypeFactory::zero_count("zero_count_load"));
+    types.push_back(factory.deep_type("deep_a"));
+    types.push_back(factory.deep_type("deep_b"));
+    for (int i = 0; i < 32; i++) types.push_back(factory.random_type($sformatf("random_%0d", i), 4 + $urandom_range(40)));
+    foreach (types[i]) begin
+      used += types[i].words.size();
+      if (types[i].words.size() > 256 || used > STORE_WORDS)
+        fail($sformatf("bench: %s needs %0d words, %0d in all", types[i].name, types[i].words.size(), used));
+      write_program(types[i], cursor);
+      cursor = (cursor + types[i].words.size()) % STORE_WORDS;
+      $display("random: %s at word %0d, %0d words, %0d levels, %0d bytes an instance", types[i].name,
+               types[i].store_address, types[i].words.size(), types[i].depth + 1, types[i].instance_bytes());
+    end
+    set_latency(10, 120);
+    set_enable(1);
+    start = cycle;
+
+    batch.push_back(make_message(descending, 48'h144, 24, "stride -8 from 0x144"));
+    batch.push_back(make_message(wrap, 48'hFFFF_FFFF_FFF8, 3, "wrap at 2^48"));
+    batch.push_back(make_message(descending, 48'h0000_0000_0014, 6, "descending through 0"));
+    foreach (types[i]) begin
+      int size = types[i].instance_bytes();
+      for (int j = 0; j < 3; j++) begin
+        address_t base;
+        logic [31:0] count = (size == 0) ? 3 : 32'(1 + $urandom_range((2048 / size > 5) ? 5 : 2048 / size));
+        case ($urandom_range(4))
+          0: base = random_address() & 48'hFFFF_FFFF_FFC0;
+          1: base = random_address() & 48'hFFFF_FFFF_FFF8 | 48'h4;
+          2: base = random_address();
+          3: base = 48'hFFFF_FFFF_FFF8;
+          default: base = 48'h4000 + 48'(4096 * i + 2);
+        endcase
+        batch.push_back(make_message(types[i], base, count, types[i].name));
+      end
+    end
+    batch.shuffle();
+    foreach (batch[i]) submit(batch[i]);
+    wait_quiet();
+    $display("random: %0d messages, %0d flits, %0d host reads", batch.size(), flits_accepted, requests_accepted);
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // back-pressure on every port, random host latency
+  task automatic test_backpressure();
+    TypeFactory factory = new();
+    Datatype types[$];
+    int cursor = 0;
+    longint start;
+    types.push_back(TypeFactory::dense("dense8", 8, 8));
+    types.push_back(TypeFactory::pair("pair"));
+    types.push_back(TypeFactory::indexed("indexed"));
+    types.push_back(TypeFactory::empty("empty"));
+    for (int i = 0; i < 8; i++) types.push_back(factory.random_type($sformatf("random_%0d", i), 4 + $urandom_range(20)));
+    foreach (types[i]) begin
+      write_program(types[i], cursor);
+      cursor += types[i].words.size();
+    end
+    set_enable(1);
+    set_latency(1, 400);
+    request_pattern.set(60, 8);
+    flit_pattern.set(50, 4);
+    completion_pattern.set(40, 16);
+    write_response_pattern.set(50, 3);
+    read_response_pattern.set(50, 3);
+    desc_gap_percent = 60;
+    start = cycle;
+    fork
+      background_traffic(0);
+    join_none
+    for (int i = 0; i < 48; i++) begin
+      Datatype t = types[$urandom_range(types.size() - 1)];
+      int size = t.instance_bytes();
+      logic [31:0] count = (size == 0) ? 2 : 32'(1 + $urandom_range(1536 / size > 7 ? 7 : 1536 / size));
+      if (i % 9 == 4) count = 0;
+      void'(send(t, random_address(), count, t.name));
+    end
+    wait_quiet();
+    stop_background();
+    all_ready();
+    $display("backpressure: %0d flits, %0d host reads, %0d register reads", flits_accepted, requests_accepted, background_reads);
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // rst_n in mid-traffic, then rst_n pulses with a store write in flight
+  task automatic test_core_reset();
+    Datatype dense = TypeFactory::dense("dense8", 8, 8);
+    Datatype pair = TypeFactory::pair("pair");
+    TypeFactory factory = new();
+    Datatype mixed = factory.random_type("random", 12);
+    longint start = cycle;
+    int dead = 0;
+    MessageRecord first;
+    write_program(dense, 0);
+    write_program(pair, 2);
+    write_program(mixed, 5);
+    set_enable(1);
+    set_latency(30, 150);
+    fork
+      background_traffic(1);
+    join_none
+    for (int i = 0; i < 24; i++) begin
+      case (i % 3)
+        0: void'(send(dense, 48'h2_0000_0000 + 48'(i) * 48'h1_0000, 200, "dense"));
+        1: void'(send(pair, 48'h3_0000_0004 + 48'(i) * 48'h1_0000, 60, "pair"));
+        default: void'(send(mixed, 48'h4_0000_0000 + 48'(i) * 48'h1_0000, 4, "random"));
+      endcase
+    end
+    wait_flits(40);
+
+    // mid-traffic reset, with the next descriptor and an access waiting at its end
+    rst_n = 1'b0;
+    clk_tick(5);
+    first = make_message(dense, 48'h5_0000_0000, 20, "first after reset");
+    pending.push_front(first);
+    rst_n = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    foreach (messages[id]) if (messages[id].dead) dead++;
+    $display("core_reset: %0d messages dropped by the reset", dead);
+    if (dead == 0) fail("core reset hit no message in flight");
+    wait_quiet();
+    stop_background();
+    check_idle();
+
+    // two-cycle pulses at each phase of axil_clk with a store write, then a store read, accepted
+    for (int variant = 0; variant < 4; variant++) begin
+      int phase = variant % 2;
+      bit read = variant >= 2;
+      int word = 1000 + variant;
+      string access = read ? "read" : "write";
+      forked_data = '1;
+      if (read) begin
+        fork
+          axil_read(STORE_BASE + 16'(8 * word), forked_data, forked_response);
+        join_none
+        while (!read_in_flight) clk_tick();
+      end else begin
+        fork
+          axil_write(STORE_BASE + 16'(8 * word + 4), 32'hDEAD_0000 + 32'(variant), 4'hF, forked_response);
+        join_none
+        while (!write_in_flight) clk_tick();
+      end
+      // phase 0 takes rst_n low first at a clk edge between axil_clk edges, phase 1 at one on an axil_clk edge
+      if (phase == 1) clk_tick();
+      rst_n = 1'b0;
+      clk_tick(2);
+      rst_n = 1'b1;
+      while (write_busy || read_busy) clk_tick();
+      if (forked_response != int'(RESP_SLVERR) || (read && forked_data != 0))
+        fail($sformatf("store %s in flight across rst_n at phase %0d: response %0d data %h, expected SLVERR and 0",
+                       access, phase, forked_response, forked_data));
+      if (!read) registers.store_known[word] = 1'b0;
+      $display("core_reset: %s in flight at axil_clk phase %0d ended with SLVERR", access, phase);
+    end
+    reg_expect(REG_CONTROL, 0);
+    set_enable(1);
+    for (int i = 0; i < 6; i++) void'(send((i % 2 == 1) ? pair : mixed, 48'h6_0000_0000 + 48'(i) * 48'h1_0000, 8, "after pulses"));
+    wait_quiet();
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // keeps the engines busy across the next axil_rst_n pulse
+  function automatic void top_up(Datatype dense);
+    if (outstanding + pending.size() < 2 * engines) begin
+      for (int i = 0; i < engines; i++) void'(send(dense, random_address() & 48'hFFFF_FFFF_FFC0, 300, "top up"));
+    end
+  endfunction
+
+  // axil_rst_n in mid-traffic while the engines go on
+  task automatic test_axil_reset();
+    Datatype dense = TypeFactory::dense("dense8", 8, 8);
+    Datatype pair = TypeFactory::pair("pair");
+    longint start = cycle;
+    logic [31:0] data;
+    write_program(dense, 0);
+    write_program(pair, 2);
+    for (int w = 10; w < 16; w++) begin
+      reg_write(STORE_BASE + 16'(8 * w), 32'h1000_0000 * w + 32'h0101);
+      reg_write(STORE_BASE + 16'(8 * w + 4), 32'h0F00_0000 + 32'(w));
+    end
+    set_enable(1);
+    set_latency(30, 200);
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2 == 1) void'(send(dense, 48'h7_0000_0000 + 48'(i) * 48'h1_0000, 300, "dense"));
+      else void'(send(pair, 48'h8_0000_0004 + 48'(i) * 48'h1_0000, 80, "pair"));
+    end
+    fork
+      background_traffic(0);
+    join_none
+    wait_flits(30);
+    if (outstanding == 0) fail("bench: traffic ended before the axil_rst_n pulse");
+
+    // pulse with accesses going on, then an access in the first cycle after it
+    axil_reset_pulse(2);
+    reg_write(REG_CONTROL, 32'h1);
+    stop_background();
+    reg_expect(REG_CONTROL, 1);
+
+    // a store read waiting on the clk side
+    for (int lag = 0; lag < 3; lag++) begin
+      logic [15:0] victim = STORE_BASE + 16'(8 * (10 + lag));
+      logic [15:0] other = STORE_BASE + 16'(8 * (13 + lag) + 4);
+      top_up(dense);
+      fork
+        axil_read(victim, forked_data, forked_response);
+      join_none
+      while (!read_in_flight) axil_tick();
+      axil_tick(lag);
+      axil_reset_pulse(1 + lag % 2);
+      reg_read(other, data);
+      $display("axil_reset: read %h waited %0d cycles before the pulse, the next read returned %h", victim, lag, data);
+    end
+
+    // a store write in flight finishes on its own
+    top_up(dense);
+    fork
+      axil_write(STORE_BASE + 16'(8 * 20 + 4), 32'h1234_5678, 4'hF, forked_response);
+    join_none
+    while (!write_in_flight) axil_tick();
+    if (outstanding == 0) fail("bench: traffic ended before the last axil_rst_n pulse");
+    axil_reset_pulse(1);
+    registers.store_known[20] = 1'b0;
+    reg_write(STORE_BASE + 16'(8 * 21), 32'hAAAA_5555);
+    reg_write(STORE_BASE + 16'(8 * 21 + 4), 32'h5555_AAAA);
+    reg_expect(STORE_BASE + 16'(8 * 21), 32'hAAAA_5555);
+    wait_quiet();
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // register map, strobes, store semantics and queue levels
+  task automatic test_registers();
+    logic [15:0] read_only[$] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_DESC_LEVEL, REG_CPL_LEVEL, REG_DONE_COUNT};
+    logic [15:0] unmapped[$] = '{16'h001C, 16'h0020, 16'h0100, 16'h1000, 16'h1FFC, 16'h4000, 16'h8000, 16'hFFFC,
+                                 16'h0001, 16'h0006, 16'h000A, 16'h2002, 16'h2005, 16'h3FFF};
+    logic [31:0] data;
+    int write_response, read_response;
+    longint start = cycle;
+    longint stalled_at;
+    Datatype short_type = TypeFactory::dense("dense8", 8, 8);
+    Datatype big, copied, changed;
+    MessageRecord during_copy, running, after;
+    int changed_word;
+
+    // a write and a read pending together after reset start with the write, then alternate
+    response_order.delete();
+    fork
+      axil_write(REG_CONTROL, 32'h0, 4'hF, write_response);
+      axil_read(REG_CONFIG, data, read_response);
+    join
+    if (write_response != 0 || read_response != 0) fail("first accesses after reset refused");
+    if (response_order.size() != 2 || response_order[0] != "W")
+      fail("a write and a read pending together after reset: the read was served first");
+    set_engines(data);
+    response_order.delete();
+    fork
+      repeat (3) axil_write(REG_CONTROL, 32'h0, 4'hF, write_response);
+      repeat (3) axil_read(REG_ID, data, read_response);
+    join
+    if (response_order.size() != 6 || response_order[0] != "W")
+      fail("pending writes and reads did not start with the write after a read");
+    for (int i = 1; i < 6; i++) begin
+      if (response_order[i] == response_order[i - 1]) fail("pending reads and writes did not alternate");
+    end
+
+    // identification and control
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONFIG, 32'(engines));
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 1);
+    reg_write(REG_CONTROL, 32'h0, 4'b1110);
+    reg_expect(REG_CONTROL, 1);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE, 4'b0001);
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 32'h2);
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 32'h1, 4'b0000);
+    reg_expect(REG_CONTROL, 0);
+    check_idle();
+
+    // read-only and unmapped addresses
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hFFFF_FFFF);
+      reg_read(read_only[i], data);
+    end
+    reg_expect(REG_DONE_COUNT, 0);
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'h5A5A_5A5A);
+      reg_read(unmapped[i], data);
+    end
+
+    // store halves, the held low half and strobes
+    for (int w = 0; w < 4; w++) begin
+      int word = (w == 3) ? 1023 : 500 + w;
+      reg_write(STORE_BASE + 16'(8 * word), 32'h1111_0000 + 32'(word));
+      reg_write(STORE_BASE + 16'(8 * word + 4), 32'h2222_0000 + 32'(word));
+    end
+    for (int w = 0; w < 4; w++) begin
+      int word = (w == 3) ? 1023 : 500 + w;
+      reg_expect(STORE_BASE + 16'(8 * word), 32'h1111_0000 + 32'(word));
+      reg_expect(STORE_BASE + 16'(8 * word + 4), 32'h2222_0000 + 32'(word));
+    end
+    reg_write(STORE_BASE + 16'(8 * 500), 32'hAAAA_0001);
+    reg_expect(STORE_BASE + 16'(8 * 500), 32'h1111_0000 + 32'd500);
+    reg_write(STORE_BASE + 16'(8 * 500), 32'hBBBB_0002, 4'b0111);
+    reg_write(STORE_BASE + 16'(8 * 501), 32'hCCCC_0003, 4'b1110);
+    reg_write(STORE_BASE + 16'(8 * 502 + 4), 32'hDDDD_0004, 4'b1000);
+    reg_write(STORE_BASE + 16'(8 * 502 + 4), 32'hEEEE_0005);
+    reg_expect(STORE_BASE + 16'(8 * 502), 32'hAAAA_0001);
+    reg_expect(STORE_BASE + 16'(8 * 502 + 4), 32'hEEEE_0005);
+    reg_expect(STORE_BASE + 16'(8 * 501), 32'h1111_0000 + 32'd501);
+    reg_write(STORE_BASE + 16'(8 * 1023 + 4), 32'h3333_0000);
+    reg_expect(STORE_BASE + 16'(8 * 1023), 32'hAAAA_0001);
+
+    // queue levels while disabled, then a full descriptor queue
+    write_program(short_type, 100);
+    for (int i = 0; i < 10; i++) void'(send(short_type, 48'h9_0000_0000 + 48'(i) * 48'h1000, (i == 4) ? 0 : 2, "queued"));
+    while (pending.size() > 0 || presented != null) clk_tick();
+    clk_tick(40);
+    reg_expect(REG_DESC_LEVEL, 10);
+    if (completions != 0) fail("a zero-count descriptor completed while CONTROL.enable is clear");
+    reg_read(REG_STATUS, data);
+    if (data[16] || data[7:0] != 0) fail($sformatf("STATUS reads %h with descriptors queued and dispatch disabled", data));
+    if (requests_accepted != 0 || flits_accepted != 0) fail("traffic while CONTROL.enable is clear");
+    for (int i = 0; i < 250; i++) void'(send(short_type, 48'hA_0000_0000 + 48'(i) * 48'h1000, 1, "filling"));
+    stalled_at = descriptors_accepted;
+    for (int quiet = 0; quiet < 100; quiet++) begin
+      clk_tick();
+      if (descriptors_accepted != stalled_at) begin
+        stalled_at = descriptors_accepted;
+        quiet = 0;
+      end
+    end
+    if (descriptors_accepted != 256) fail($sformatf("descriptor queue took %0d descriptors, expected 256", descriptors_accepted));
+    reg_expect(REG_DESC_LEVEL, 256);
+
+    // a full completion queue holds back last flits
+    completion_pattern.set(0);
+    set_enable(1);
+    stalled_at = flits_accepted;
+    for (int quiet = 0; quiet < 300; quiet++) begin
+      clk_tick();
+      if (flits_accepted != stalled_at) begin
+        stalled_at = flits_accepted;
+        quiet = 0;
+      end
+    end
+    reg_read(REG_CPL_LEVEL, data);
+    $display("registers: completion queue holds %0d with cpl_ready low", data);
+    if (data != 32'(last_flits + 1) || data < 248 || data > 256)
+      fail($sformatf("CPL_LEVEL reads %0d with %0d last flits and one zero count, expected 248 to 256", data, last_flits));
+    reg_expect(REG_DONE_COUNT, data);
+    reg_read(REG_STATUS, data);
+    if (data[17]) fail("STATUS shows the completion queue empty while it is full");
+    completion_pattern.set(100);
+    wait_quiet();
+    check_idle();
+
+    // store reads and writes in a bank that engines are copying from
+    big = factory_block_program("long", 119, 600);
+    write_program(big, 0);
+    for (int i = 0; i < 3; i++) void'(send(big, 48'hB_0000_0000 + 48'(i) * 48'h1_0000, 1, "copy"));
+    while (pending.size() > 0 || presented != null) clk_tick();
+    for (int w = 200; w < 216; w++) begin
+      reg_write(STORE_BASE + 16'(8 * w), 32'h4444_0000 + 32'(w));
+      reg_write(STORE_BASE + 16'(8 * w + 4), 32'h5555_0000 + 32'(w));
+      reg_expect(STORE_BASE + 16'(8 * w + 4), 32'h5555_0000 + 32'(w));
+      reg_expect(STORE_BASE + 16'(8 * (w - 200)), big.words[w - 200][31:0]);
+      reg_expect(STORE_BASE + 16'(8 * (w - 200) + 4), big.words[w - 200][63:32]);
+    end
+    wait_quiet();
+
+    // a store write during the copy of that program, then during its run
+    copied = factory_block_program("copied", 119, 600);
+    changed = copied.copy("changed");
+    changed_word = 60;
+    changed.body[changed_word - 1].length = (changed.body[changed_word - 1].length % 4) + 1;
+    write_program(copied, 300);
+    changed.store_address = 300;
+    changed.compile();
+    foreach (copied.words[i]) begin
+      if ((i == changed_word) != (copied.words[i] != changed.words[i]) || copied.words[i][31:0] != changed.words[i][31:0])
+        fail("bench: the changed program differs in more than one high half");
+    end
+    during_copy = make_message(changed, 48'hC_0000_0000, 1, "store write during copy");
+    submit(during_copy);
+    while (!during_copy.accepted) clk_tick();
+    clk_tick(20);
+    reg_write(STORE_BASE + 16'(8 * (300 + changed_word)), changed.words[changed_word][31:0]);
+    reg_write(STORE_BASE + 16'(8 * (300 + changed_word) + 4), changed.words[changed_word][63:32]);
+    running = make_message(changed, 48'hD_0000_0000, 16, "store write during run");
+    submit(running);
+    while (!running.accepted) clk_tick();
+    clk_tick(1000);
+    if (running.completed) fail("bench: the running message ended before the store write");
+    reg_read(REG_STATUS, data);
+    if (data[7:0] == 0 || !data[16]) fail($sformatf("STATUS reads %h while an engine runs", data));
+    reg_write(STORE_BASE + 16'(8 * (300 + changed_word)), copied.words[changed_word][31:0]);
+    reg_write(STORE_BASE + 16'(8 * (300 + changed_word) + 4), copied.words[changed_word][63:32]);
+    after = make_message(copied, 48'hE_0000_0000, 1, "after the store write");
+    submit(after);
+    wait_quiet();
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // a program of blocks at increasing displacements with lengths of 1 to 4 bytes
+  function automatic Datatype factory_block_program(string name, int blocks, longint extent);
+    Datatype t = new(name, extent);
+    for (int i = 0; i < blocks; i++) t.body.push_back(TypeNode::block(1 + $urandom_range(3), 5 * i));
+    t.compile();
+    return t;
+  endfunction
+
+  // the design review's cases
+  task automatic test_review();
+    Datatype dense = TypeFactory::dense("dense8", 8, 8);
+    Datatype bytes = TypeFactory::dense("dense1", 1, 1);
+    Datatype shared = TypeFactory::dense("shared", 8, 8);
+    Datatype empty = TypeFactory::empty("empty");
+    Datatype pair = TypeFactory::pair("pair");
+    Datatype long_program = new("long", 2048);
+    MessageRecord full, single, zero, nothing, big, huge;
+    MessageRecord same[$];
+    int used[8];
+    int distinct = 0;
+    longint start = cycle;
+    long_program.body.push_back(TypeNode::block(16, 0));
+    for (int i = 0; i < 254; i++) long_program.body.push_back(TypeNode::block(8, 16 + 8 * i));
+    long_program.compile();
+    if (long_program.words.size() != 256) fail("bench: the long program is not 256 words");
+    write_program(dense, 0);
+    write_program(bytes, 2);
+    write_program(shared, 4);
+    write_program(empty, 6);
+    write_program(pair, 8);
+    write_program(long_program, 256);
+    set_enable(1);
+    set_latency(40, 120);
+
+    full = send(dense, 48'h10_0000_0000, 64, "512 bytes");
+    single = send(bytes, 48'h11_0000_0003, 65, "65 bytes");
+    void'(send(dense, 48'h12_0000_0000, 10, "before zero count"));
+    zero = send(dense, 48'h13_0000_0000, 0, "zero count");
+    void'(send(dense, 48'h14_0000_0000, 10, "after zero count"));
+    nothing = send(empty, 48'h15_0000_0000, 5, "no block");
+    for (int i = 0; i < 4; i++) same.push_back(send(shared, 48'h16_0000_0000 + 48'(i) * 48'h1_0000, 512, "same handle"));
+    wait_quiet();
+    if (full.flits != 8) fail($sformatf("512-byte message took %0d flits", full.flits));
+    if (single.flits != 2) fail($sformatf("65-byte message took %0d flits", single.flits));
+    if (nothing.engine < 0) fail("message with no block was not run by an engine");
+    foreach (used[e]) used[e] = 0;
+    foreach (same[i]) used[same[i].engine]++;
+    foreach (used[e]) if (used[e] > 0) distinct++;
+    if (distinct < 2) fail("messages with one handle all ran on one engine");
+    $display("review: four messages with one handle ran on %0d engines", distinct);
+
+    // host latency of 800 cycles
+    set_latency(800, 800);
+    watchdog_cycles = 40_000;
+    void'(send(dense, 48'h17_0000_0000, 512, "latency 800"));
+    void'(send(dense, 48'h18_0000_0000, 512, "latency 800"));
+    void'(send(pair, 48'h19_0000_0004, 100, "latency 800"));
+    wait_quiet();
+
+    // a 256-word program with 4 KB and 64 KB messages
+    set_latency(100, 100);
+    big = send(long_program, 48'h1A_0000_0000, 2, "4 KB");
+    huge = send(long_program, 48'h1B_0000_0040, 32, "64 KB");
+    wait_quiet();
+    if (big.flits != 64 || huge.flits != 1024) fail("4 KB or 64 KB message took the wrong number of flits");
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // contiguous 16-byte blocks on every engine at 200 cycles of host latency
+  task automatic test_pack16();
+    Datatype dense = TypeFactory::dense("dense16", 16, 16);
+    int per_engine = 4;
+    int elements = 256;
+    longint total, start;
+    real rate;
+    write_program(dense, 0);
+    set_latency(200, 200);
+    set_enable(1);
+    total = longint'(engines) * per_engine * elements * 16;
+    start_measure(total, 8);
+    start = cycle;
+    for (int i = 0; i < engines * per_engine; i++) begin
+      void'(send(dense, 48'h2000_0000 + 48'(i) * 48'h1_0000, elements, "dense16"));
+    end
+    wait_quiet();
+    rate = measured_rate();
+    $display("pack16: %.3f bytes per engine per cycle", rate / engines);
+    $display("FIGURE pack16_bytes_per_cycle %.4f", rate);
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // sequence
+
+  initial begin : main
+    string message;
+    int seed;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    message = self_check();
+    if (message != "") fail({"model self-check: ", message});
+    clk_tick();
+    reset_both();
+    run_start = cycle;
+    all_ready();
+    if (test_name != "registers") read_engines();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "axil_reset": test_axil_reset();
+      "registers": test_registers();
+      "review": test_review();
+      "pack16": test_pack16();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_idle();
+    foreach (messages[id]) begin
+      if (messages[id].accepted && !messages[id].completed && !messages[id].dead)
+        fail($sformatf("message %0d never completed", id));
+    end
+    $display("%s: %0d descriptors, %0d flits, %0d completions, %0d host reads in %0d cycles", test_name,
+             descriptors_accepted, flits_accepted, completions, requests_accepted, cycle - run_start);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
