@@ -226,7 +226,16 @@ A write honors ``s_axil_wstrb`` on ``CONTROL``. A store write must have all
 four strobes set, or it gets SLVERR and changes nothing. A read of a store
 half returns that half of the SRAM word. Any other address, and a write to a
 read-only register, gets SLVERR and changes nothing. A read of an unmapped
-address returns 0 with SLVERR.
+address returns 0 with SLVERR. Addresses are decoded in full, so an address
+whose bits 1:0 are not zero is unmapped.
+
+``DESC_LEVEL`` counts a descriptor from the cycle after its handshake until it
+is dispatched, or completed with a count of zero. ``CPL_LEVEL`` counts a
+completion from its write into the completion queue until its handshake on
+``cpl_*``, and ``DONE_COUNT`` counts completions as they are written into the
+queue. ``STATUS`` shows an engine busy from the cycle after its dispatch until
+it has taken the descriptor from its staging register and its pipeline is
+empty, so a descriptor waiting for its program copy shows as busy.
 
 Transfers and conflicts
 -----------------------
@@ -277,21 +286,47 @@ Microcode store
 The low half of a word is held in one register for the whole store, and the
 word is written with the high half; so the two halves of a word must be
 written low first, and a high-half write takes whatever low half was written
-last. A store write of word *w*:
+last. A low-half write only loads the holding register (``rst_n`` clears it);
+it is answered OKAY and has none of the effects below. A store write, which
+is a high-half write of word *w*:
 
 * takes effect before any copy read that the store serves after it, since
   the store serves one access per cycle and the AXI4-Lite access goes first;
 * clears the handle of every cache whose program covers *w*, so the next
   descriptor with that handle copies again;
 * restarts from its first word any copy in progress whose program covers
-  *w*;
+  *w*; a copy is in progress from the engine's request until the store has
+  issued the read of the program's last word;
 * leaves a running program as it was cached.
 
 A store read of a word that an engine is copying returns the stored data; the
 order between the read and the copy's reads is free.
 
+A descriptor dispatched after the write's response always copies the changed
+program; one dispatched earlier may run the copy that its engine already
+held.
+
 AXI4-Lite accesses are served one at a time. When a read and a write are both
-pending, they alternate, starting with the write after reset.
+pending (both accepted into the port, and the write address and data may
+arrive in different cycles), they alternate, starting with the write after
+``axil_rst_n``.
+
+Dispatch and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``CONTROL.enable`` is clear no descriptor is taken, not even one with a
+count of zero, because descriptors are taken in queue order. The dispatcher
+searches from the engine after the last one chosen, first for a free staging
+register whose cache holds the handle and then for any free staging register,
+and a zero-count descriptor does not move that start. Every round robin in
+the block (dispatch, copy reads, host requests, flit grants) starts at engine
+0 after ``rst_n``. An engine holds at most eight messages between their start
+and the read of their last flit; a staged descriptor waits for room.
+
+The completion queue takes one completion per cycle, from the flit port
+first. A source posts only while at least eight entries were free in the
+cycle before, so the queue can pass 248 entries by a few but never
+overflows.
 
 Resets
 ~~~~~~
@@ -301,7 +336,13 @@ At every clk edge at which ``rst_n`` is low, no handshake takes place on a
 until the first edge at which ``rst_n`` is high again. The first cycle after
 ``rst_n`` rises can carry a descriptor, which is then started normally.
 During ``rst_n``, an AXI4-Lite access already accepted completes with
-SLVERR, and no new one is accepted.
+SLVERR (a read returns 0), and no new one is accepted. An access is accepted
+only at an ``axil_clk`` edge at which ``rst_n`` is high; a write whose address
+was accepted before ``rst_n`` fell gets SLVERR even if its data comes later. A
+store write that reached the SRAM just before the reset still changes the
+store, although it is answered with SLVERR. After ``rst_n`` rises, the address
+channels open about three ``clk`` cycles later, once the ``clk`` side is
+idle.
 
 While ``axil_rst_n`` is low every ``s_axil_*`` ready and valid output is low,
 and the core keeps its registers, microcode, queues and traffic. An access in

@@ -213,6 +213,12 @@ the word (all updates below take effect together at the end of the cycle):
 #. When a load and a loop-back or re-entry write the same level in one word,
    the load wins. Programs are not expected to do this.
 
+Level 0 holds a 32-bit count from the descriptor; levels 1 to 7 hold 27-bit
+counts, the width of the count-load field. A count load on level 0 does not
+write its address, so if level 0 also loops back in that word its address
+still steps by its stride; a stride load and a loop-back of one level both
+take effect, since they write different fields.
+
 A count loaded as zero, in the base revision, sets the count-is-1 flag and so
 runs the loop body once, exactly as a count of one. Firmware strips empty
 blocks at commit time, so a zero count does not occur in base programs.
@@ -315,7 +321,9 @@ requested *P*.
      - *L*
 
 A line is requested only when a landing slot is free, and every request takes
-the next slot in order. A block that crosses into a second line is packed
+the next slot in order. The last line requested is forgotten at each message
+end, so the first block of every message requests its line and no message
+uses data fetched for an earlier one. A block that crosses into a second line is packed
 from the first line and the next slot. Descending patterns therefore request
 some lines twice (stride -8 from 0x144: lines 5, 4 and 5 again for the block
 at 0x13C), which keeps the packer's order simple.

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work, by reading, in three passes:
+ordinary operation; limits, errors and mode changes; budgets. A second review
+of the plan added the cases marked S. Each row gives the failing case, its
+severity, the fix now in the specification, and the testbench run or flow run
+that covers it. Run names are those of the testbench (``+test=NAME``) and of
+the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A block that crosses a 64-byte line (2 doubles every 24 bytes, or
+       dense 8-byte data from a base at 4 mod 8) was packed from one line.
+     - serious
+     - The coalescer tests the lines of the first and last bytes, requests
+       the second line and stalls one cycle when both are new; the packer
+       holds the current and the next line.
+     - ``random``: stride 24 and -24, base at 4 mod 8, base at 2^48 - 8,
+       each with the independent byte check
+   * - R2
+     - A field at an offset inside its loop (int32 at 0, double at 8) could
+       not be addressed.
+     - serious
+     - Each block carries a signed displacement, added in the stage after
+       the block register.
+     - ``random``: structs, two loops in sequence, indexed types with
+       displacements 0, 40 and 72
+   * - R3
+     - 64 per-block records at 200 cycles of host latency gave 0.30 block per
+       cycle.
+     - serious
+     - A record describes a run of blocks in one line; the host DMA unit
+       answers within 400 cycles.
+     - ``workload`` at 400 cycles meets the goal; ``review`` runs at 800
+       cycles without deadlock
+   * - R4
+     - A packer at one record per cycle lost about 3% to single-port
+       conflicts.
+     - serious
+     - The packer takes up to 16 bytes per cycle; the response write wins in
+       the landing array and the packer's write in the output array.
+     - ``workload`` (figure); the packer's own stall cycles are not visible
+       at the ports and are not reported
+   * - R5
+     - A program copy for every descriptor cost up to two thirds of the
+       rate.
+     - serious
+     - Caches are tagged by handle, the dispatcher prefers an engine that
+       holds the handle, a store write clears matching tags and restarts a
+       copy in progress, and level 0 is loaded from the descriptor.
+     - ``review``: 256-word program with 4 KB messages; ``registers``: store
+       write during a copy
+   * - R6
+     - The ECO's skip lost the outer loop's close on the same word.
+     - serious
+     - A count load carries its loop's closing word's close mask and next
+       address, and the skip acts as that word.
+     - not built yet: the ECO revision's testbench runs
+   * - R7
+     - ``axil_rst_n`` during a waiting store read gave the old data to the
+       next read; a one-cycle ``rst_n`` left BVALID low.
+     - serious
+     - The ``clk`` side drops access state during ``axil_rst_n``; the
+       address channels stay closed until the ``clk`` side is idle;
+       ``rst_n`` lasts two cycles.
+     - ``axil_reset``, ``core_reset``
+   * - R8
+     - Every SRAM input misses 50 ps of hold at the fast corner by 14 to 21
+       ps.
+     - serious
+     - SRAM clock pins are taken one tree stage ahead; channels are sized
+       for one hold buffer per input.
+     - not run yet: the first clock-tree run at both corners
+   * - R9
+     - At four engines the core is shorter than an engine column's stack of
+       SRAMs.
+     - serious
+     - The floorplan script derives the outline from the synthesized area
+       and fails when the core is shorter than the column it needs; below
+       six engines the cache moves beside a pair.
+     - floorplan script runs, ``runs/``
+   * - R10
+     - The loop budget added up to more than the period.
+     - serious
+     - The budget now leaves about 457 ps for the decision and selection;
+       hold buffers stay off the loop; the ECO is one override level.
+     - placement run reports the loop path on its own; clock-tree and
+       routed runs not run yet
+   * - R11
+     - A 512-byte message ended on a full flit without ``m_axis_tlast``.
+     - minor
+     - ``m_axis_tlast`` marks the last flit of every message.
+     - ``review``
+   * - R12
+     - Writing one half of a store word destroyed the other.
+     - minor
+     - The low half is held and the word is written with the high half.
+     - ``registers``: both halves written and read back while an engine
+       copies from that bank
+   * - R13
+     - A descriptor with a count of zero wrapped to 2^32 instances.
+     - minor
+     - It completes without starting an engine.
+     - ``review``: a zero-count descriptor between two others
+   * - R14
+     - A completion could precede the last data of its message.
+     - minor
+     - The flit port posts it when the last flit is accepted.
+     - every run: the bench checks each completion against its last flit
+   * - R15
+     - The ECO bit could change inside a descriptor.
+     - minor
+     - Each engine latches it at dispatch.
+     - ``core_reset``: a descriptor in the first cycle after ``rst_n``; the
+       toggle during a descriptor is not built yet (ECO revision)
+   * - R16
+     - Clock trees matched at one corner drift 16 to 35 ps apart at the
+       other.
+     - minor
+     - Match within 20 ps at both corners, with hold repair on the crossing
+       paths.
+     - not run yet: the first clock-tree run
+   * - R17
+     - The output buffer had no room for ``m_axis_tkeep`` and
+       ``m_axis_tlast``.
+     - minor
+     - A side queue holds each flit's last flag and byte count.
+     - ``review``: a last flit with one byte
+   * - S1
+     - A message that emits no block never completed, and the ECO makes it
+       common.
+     - serious
+     - The sequencer sends an end marker with no bytes, the packer writes an
+       empty marker, and the flit port posts the completion with
+       ``no_data`` and no flit.
+     - ``review``: a program without blocks
+   * - S2
+     - With the ECO, a level reloaded to zero on re-entry is not skipped.
+     - serious
+     - Loop-back targets are explicit in the stride load, and a program that
+       uses the ECO gives every enclosing level a target at or before the
+       zero-count load.
+     - not built yet: the ECO revision's testbench runs
+   * - S3
+     - Flits and completions could not be matched to their descriptor.
+     - serious
+     - The descriptor carries a 16-bit message identifier, returned on
+       ``m_axis_tuser`` with every flit and in the completion; completions
+       may come out of order.
+     - ``review``: two messages with one handle on different engines; every
+       run checks ``m_axis_tuser``
+   * - S4
+     - A descending crossing block (stride -8 from 0x144) was packed from
+       the wrong lines.
+     - serious
+     - A crossing block whose first line is not the last requested requests
+       both lines in ascending order and stalls one cycle.
+     - ``random``: stride -8 from 0x144
+   * - S5
+     - At 400 cycles of host latency, 16-byte blocks run at 0.64 block per
+       cycle.
+     - serious
+     - The figure is corrected in the specification; one block per cycle for
+       16-byte blocks needs a latency of about 256 cycles less the block's
+       own stages. The host contract stays at 400 cycles, which meets the
+       goal for dense 8-byte data, so 16-byte blocks at that latency remain
+       below one block per cycle (listed as open).
+     - ``pack16`` at 200 cycles
