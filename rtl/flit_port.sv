@@ -180,7 +180,8 @@ module flit_port import dtpack_pkg::*; #(
 
   skid_buffer #(
     .WIDTH(OUT_W),
-    .DEPTH_LOG2(1)
+    .DEPTH_LOG2(1),
+    .CLEARED(OUT_W - 512)
   ) u_output (
     .clk(clk),
     .rst(rst),

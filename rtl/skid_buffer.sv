@@ -1,6 +1,7 @@
 module skid_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 1
+  parameter int DEPTH_LOG2 = 1,
+  parameter int CLEARED = 0
 ) (
   input  logic clk,
   input  logic rst,
@@ -48,9 +49,23 @@ module skid_buffer #(
     end
   end
 
+  // the top CLEARED bits are qualifiers that must read 0 after reset, and an
+  // idle port keeps its last word so that they stay known
+  localparam int KEPT = WIDTH - CLEARED;
+
   always_ff @(posedge clk) begin
-    if (!out_valid || out_ready) begin
-      out_data <= load_data;
+    if ((!out_valid || out_ready) && load_valid) begin
+      out_data[KEPT-1:0] <= load_data[KEPT-1:0];
+    end
+  end
+
+  if (CLEARED > 0) begin : g_cleared
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_data[WIDTH-1:KEPT] <= '0;
+      end else if ((!out_valid || out_ready) && load_valid) begin
+        out_data[WIDTH-1:KEPT] <= load_data[WIDTH-1:KEPT];
+      end
     end
   end
 
