@@ -87,8 +87,9 @@ package dtpack_model_pkg;
     bit finished;
     string error;
 
+    // an unfinished prediction is a prefix, so only its full flits are known
     function int flit_count();
-      return (bytes.size() + 63) / 64;
+      return finished ? (bytes.size() + 63) / 64 : bytes.size() / 64;
     endfunction
 
     function void flit(int index, output logic [511:0] data, output logic [63:0] keep, output bit last);
@@ -101,7 +102,7 @@ package dtpack_model_pkg;
         data[8*k +: 8] = bytes[first + k];
         keep[k] = 1'b1;
       end
-      last = (first + size == bytes.size());
+      last = finished && (first + size == bytes.size());
     endfunction
 
     function int cycles();
@@ -123,6 +124,7 @@ package dtpack_model_pkg;
     bit stride_known[LEVELS];
     bit skip_zero;
     int word_limit = 4_000_000;
+    bit prefix_only;
 
     function new(bit skip_zero = 0);
       this.skip_zero = skip_zero;
@@ -165,6 +167,7 @@ package dtpack_model_pkg;
           return p;
         end
         if (p.words >= word_limit) begin
+          if (prefix_only) break;
           p.error = $sformatf("program did not finish within %0d words", word_limit);
           return p;
         end
@@ -517,6 +520,17 @@ package dtpack_model_pkg;
     p = s.run(code, 48'h0, 5);
     if (p.error != "") return {"empty: ", p.error};
     if (!p.finished || p.bytes.size() != 0 || p.lines.size() != 0 || p.words != 6) return "empty: wrong outcome";
+
+    // a program cut at the word limit gives a prefix with no last flit
+    code = '{stride_word(0, 1, 0, 1, 8), block_word(0, 0, 8'h01, 8, 0)};
+    s.word_limit = 101;
+    s.prefix_only = 1;
+    p = s.run(code, 48'h6000, 32'h8000_0005);
+    s.word_limit = 4_000_000;
+    s.prefix_only = 0;
+    if (p.error != "" || p.finished || p.blocks.size() != 100 || p.flit_count() != 12) return "prefix: wrong outcome";
+    p.flit(11, data, keep, last);
+    if (last || keep != '1) return "prefix: flit 11 is marked last or partial";
 
     // a 65-byte message ends on a one-byte flit
     code = '{stride_word(0, 1, 0, 1, 1), block_word(0, 0, 8'h01, 1, 0)};

@@ -143,6 +143,7 @@ module dtpack_tb;
   int outstanding = 0;
   int desc_gap_percent = 0;
   longint descriptors_accepted = 0;
+  int endless_words = 4000;
 
   address_t host_seen[8][$];
   address_t host_queue_address[8][$];
@@ -177,6 +178,11 @@ module dtpack_tb;
   longint measure_start_bytes = 0;
   longint measure_end_cycle = -1;
   longint measure_end_bytes = 0;
+  longint window_bytes[8] = '{default: 0};
+
+  bit logging = 1'b0;
+  int flit_engines[$];
+  int request_engines[$];
 
   bit core_low_previous = 1'b0;
   int core_high_run = 0;
@@ -188,6 +194,7 @@ module dtpack_tb;
   logic [31:0] completion_held = '0;
 
   bit axil_low_previous = 1'b0;
+  bit axil_was_reset = 1'b0;
   int write_token = 0;
   int read_token = 0;
   bit write_busy = 1'b0;
@@ -232,8 +239,17 @@ module dtpack_tb;
     Sequencer sequencer = new();
     block_t map[$];
     c.source = source;
+    if (m.endless) begin
+      sequencer.prefix_only = 1'b1;
+      sequencer.word_limit = endless_words;
+    end
     c.prediction = sequencer.run(source.words, base, count);
     if (c.prediction.error != "") fail($sformatf("model: %s: %s", source.name, c.prediction.error));
+    if (m.endless) begin
+      if (c.prediction.finished) fail($sformatf("bench: %s finishes within %0d words", source.name, endless_words));
+      m.candidates.push_back(c);
+      return;
+    end
     source.type_map(base, longint'(count), map);
     if (map.size() != c.prediction.blocks.size())
       fail($sformatf("type map of %s has %0d blocks, its program emits %0d", source.name, map.size(),
@@ -247,11 +263,13 @@ module dtpack_tb;
     m.candidates.push_back(c);
   endfunction
 
-  function automatic MessageRecord make_message(Datatype source, address_t base, logic [31:0] count, string label);
+  function automatic MessageRecord make_message(Datatype source, address_t base, logic [31:0] count, string label,
+                                               bit endless = 1'b0);
     MessageRecord m = new();
     if (next_id > 16'hFFFF) fail("bench: message identifiers exhausted");
     m.id = next_id++;
     m.label = label;
+    m.endless = endless;
     m.descriptor = descriptor(base, count, source.store_address, source.last(), m.id);
     m.zero_count = (count == 0);
     if (!m.zero_count) add_candidate(m, source, base, count);
@@ -330,6 +348,9 @@ module dtpack_tb;
     end
     m.flits++;
     m.offset += size;
+    m.flit_cycle = cycle;
+    if (logging) flit_engines.push_back(engine);
+    if (measuring && measure_start_cycle >= 0 && measure_end_cycle < 0) window_bytes[engine] += size;
     bytes_accepted += size;
     if (measuring) begin
       if (measure_start_cycle < 0 && bytes_accepted >= measure_from) begin
@@ -386,6 +407,8 @@ module dtpack_tb;
     if (m.dead) fail($sformatf("completion of message %0d after the core reset that dropped it", id));
     if (!m.accepted) fail($sformatf("completion of message %0d before its descriptor was accepted", id));
     if (m.completed) fail($sformatf("second completion of message %0d", id));
+    if (m.endless)
+      fail($sformatf("completion of message %0d (%s), whose program runs for far longer", id, m.label));
     if (m.zero_count) begin
       if (engine != 0 || !no_data)
         fail($sformatf("completion of zero-count message %0d: engine %0d no_data %b, expected 0 and 1", id, engine, no_data));
@@ -474,6 +497,7 @@ module dtpack_tb;
       if (host_req_addr[5:0] != 0) fail($sformatf("host request %h is not a line address", host_req_addr));
       if (tag >= engines) fail($sformatf("host request with tag %0d, beyond %0d engines", tag, engines));
       host_seen[tag].push_back(host_req_addr);
+      if (logging) request_engines.push_back(tag);
       due = cycle + host_latency_min + $urandom_range(host_latency_max - host_latency_min);
       if (due <= host_last_due[tag]) due = host_last_due[tag] + 1;
       host_last_due[tag] = due;
@@ -573,6 +597,9 @@ module dtpack_tb;
     if (b_waiting && (!s_axil_bvalid || s_axil_bresp !== b_held)) fail("bvalid dropped or bresp changed before bready");
     if (r_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_held))
       fail("rvalid dropped or read data changed before rready");
+    // variables may start random at time 0, so the flag is trusted only after it
+    if ($time > 0 && axil_was_reset && s_axil_bvalid && s_axil_rvalid)
+      fail("a write response and a read response presented together");
 
     aw_fire <= 1'b0;
     w_fire <= 1'b0;
@@ -628,6 +655,7 @@ module dtpack_tb;
     r_waiting = port_up && s_axil_rvalid && !s_axil_rready;
     r_held = {s_axil_rresp, s_axil_rdata};
     axil_low_previous = !port_up;
+    if (!port_up) axil_was_reset = 1'b1;
   end
 
   // test threads act a fixed delay after an edge, never at it
@@ -871,6 +899,117 @@ module dtpack_tb;
     return real'(measure_end_bytes - measure_start_bytes) / real'(measure_end_cycle - measure_start_cycle);
   endfunction
 
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    clk_tick(3);
+    rst_n = 1'b1;
+    set_enable(1);
+  endtask
+
+  // one copy of a program per engine, each at its own address and so with its own handle
+  task automatic write_copies(Datatype t, int address, ref Datatype copies[$]);
+    copies.delete();
+    for (int e = 0; e < engines; e++) begin
+      Datatype c = t.copy($sformatf("%s_%0d", t.name, e));
+      c.compile();
+      write_program(c, address + e * t.words.size());
+      copies.push_back(c);
+    end
+  endtask
+
+  // with every staging register free and no cache holding their handles, a batch
+  // goes to consecutive engines
+  function automatic void expect_consecutive(string what, MessageRecord batch[$], int first);
+    foreach (batch[i]) begin
+      int expected = (first + i) % engines;
+      if (batch[i].engine != expected)
+        fail($sformatf("%s: message %0d ran on engine %0d, expected engine %0d", what, batch[i].id, batch[i].engine, expected));
+    end
+  endfunction
+
+  // from index first on, each entry is the next engine after the one before it,
+  // in cyclic order, among the engines that still have work left
+  function automatic void check_rotation(string what, int order[$], int left[8], int first);
+    string seen = "";
+    foreach (order[i]) seen = {seen, $sformatf("%0d", order[i])};
+    $display("%s order: %s", what, seen);
+    foreach (order[i]) begin
+      if (i >= first && i > 0) begin
+        int expected = -1;
+        for (int step = 1; step <= engines && expected < 0; step++) begin
+          if (left[(order[i - 1] + step) % engines] > 0) expected = (order[i - 1] + step) % engines;
+        end
+        if (order[i] != expected)
+          fail($sformatf("%s %0d came from engine %0d after engine %0d, expected engine %0d", what, i, order[i],
+                         order[i - 1], expected));
+      end
+      if (left[order[i]] <= 0) fail($sformatf("%s %0d from engine %0d, which had nothing left", what, i, order[i]));
+      left[order[i]]--;
+    end
+  endfunction
+
+  // flit and host request order with every engine holding work
+  task automatic check_arbiters();
+    Datatype copies[$];
+    MessageRecord batch[$];
+    int left[8];
+    int first;
+    longint taken_before;
+    write_copies(TypeFactory::dense("rotation", 8, 8), 700, copies);
+    core_reset_pulse();
+    set_latency(20, 20);
+
+    // engine 0 fills the flit port, the others pack behind it, then one flit leaves every 12 cycles
+    flit_pattern.set(0);
+    taken_before = flits_accepted;
+    batch.push_back(send(copies[0], 48'h30_0000_0000, 256, "flit order"));
+    clk_tick(800);
+    for (int e = 1; e < engines; e++) begin
+      batch.push_back(send(copies[e], 48'h30_0000_0000 + 48'(e) * 48'h10_0000, 128, "flit order"));
+    end
+    clk_tick(800);
+    if (flits_accepted != taken_before || !m_axis_tvalid)
+      fail("bench: the flit port did not fill while m_axis_tready was low");
+    flit_engines.delete();
+    logging = 1'b1;
+    flit_pattern.set_period(12);
+    wait_quiet();
+    logging = 1'b0;
+    flit_pattern.set(100);
+    expect_consecutive("flit order after rst_n", batch, 0);
+    foreach (left[e]) left[e] = 0;
+    foreach (batch[i]) left[batch[i].engine] = batch[i].flits;
+    first = 0;
+    while (first < flit_engines.size() && flit_engines[first] == 0) first++;
+    if (first == 0 || first == flit_engines.size()) fail("bench: engine 0 did not lead the flits");
+    check_rotation("flit", flit_engines, left, first);
+
+    // every engine waits to request, then one request is taken every 6 cycles
+    request_pattern.set(0);
+    taken_before = requests_accepted;
+    batch.delete();
+    for (int e = 0; e < engines; e++) begin
+      batch.push_back(send(copies[e], 48'h31_0000_0000 + 48'(e) * 48'h10_0000, 256, "request order"));
+    end
+    clk_tick(300);
+    if (requests_accepted != taken_before || !host_req_valid)
+      fail("bench: no host request waiting while host_req_ready was low");
+    request_engines.delete();
+    logging = 1'b1;
+    request_pattern.set_period(6);
+    wait_quiet();
+    logging = 1'b0;
+    request_pattern.set(100);
+    foreach (batch[i]) begin
+      if (batch[i].engine != i)
+        fail($sformatf("request order: message %0d ran on engine %0d, not on engine %0d, whose cache holds its handle",
+                       batch[i].id, batch[i].engine, i));
+    end
+    foreach (left[e]) left[e] = 0;
+    foreach (batch[i]) left[i] = batch[i].candidates[0].prediction.lines.size();
+    check_rotation("host request", request_engines, left, engines);
+  endtask
+
   // runs
 
   // dense 8-byte elements on every engine at 400 cycles of host latency
@@ -903,8 +1042,13 @@ module dtpack_tb;
     $display("workload: %0d bytes in cycles %0d to %0d; the model needs %0d sequencer cycles per descriptor",
              measure_end_bytes - measure_start_bytes, measure_start_cycle, measure_end_cycle, ideal.cycles());
     for (int e = 0; e < engines; e++) begin
+      real engine_rate = real'(window_bytes[e]) / real'(measure_end_cycle - measure_start_cycle);
       $display("workload: engine %0d finished %0d descriptors in the window", e, in_window[e]);
       if (in_window[e] < 10) $display("workload: note, engine %0d has fewer than 10 descriptors in the window", e);
+      $display("workload: engine %0d packed %.3f bytes per cycle in the window", e, engine_rate);
+      // one block per cycle on every engine, less 5% for the edges of the window
+      if (engine_rate < 7.6)
+        fail($sformatf("engine %0d packed %.3f bytes per cycle of dense 8-byte data, not one block per cycle", e, engine_rate));
     end
     $display("workload: %.3f bytes per engine per cycle", rate / engines);
     $display("FIGURE pack_bytes_per_cycle %.4f", rate);
@@ -966,7 +1110,26 @@ module dtpack_tb;
     foreach (batch[i]) submit(batch[i]);
     wait_quiet();
     $display("random: %0d messages, %0d flits, %0d host reads", batch.size(), flits_accepted, requests_accepted);
+    every_engine(factory.nested("nested"), 0, 3, "re-entry on every level");
+    every_engine(TypeFactory::long_counts("long_counts", (1 << 10) + 3), 200, 1, "long counts on every level");
     $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // one copy of the program per engine, sent with the engines idle so that each
+  // engine runs one
+  task automatic every_engine(Datatype t, int address, logic [31:0] count, string label);
+    Datatype copies[$];
+    MessageRecord batch[$];
+    int after = -1;
+    foreach (messages[id]) begin
+      if (messages[id].accepted && !messages[id].zero_count && (after < 0 || messages[id].order > messages[after].order))
+        after = id;
+    end
+    write_copies(t, address, copies);
+    foreach (copies[e]) batch.push_back(send(copies[e], random_address(), count, label));
+    wait_quiet();
+    expect_consecutive(label, batch, (after < 0) ? 0 : messages[after].engine + 1);
+    $display("random: %s, %0d words, %0d bytes on each of %0d engines", label, t.words.size(), batch[0].total_bytes(), engines);
   endtask
 
   // back-pressure on every port, random host latency
@@ -1084,7 +1247,45 @@ module dtpack_tb;
     set_enable(1);
     for (int i = 0; i < 6; i++) void'(send((i % 2 == 1) ? pair : mixed, 48'h6_0000_0000 + 48'(i) * 48'h1_0000, 8, "after pulses"));
     wait_quiet();
+    long_counts_cut();
     $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // a count with bit 26 set on one loop level, or bit 31 on level 0, starts on
+  // every engine after rst_n, and each must still be packing when rst_n cuts it
+  task automatic long_counts_cut();
+    set_latency(20, 60);
+    for (int level = 0; level < LEVELS; level++) begin
+      Datatype counted = TypeFactory::counted_on($sformatf("long_level_%0d", level), level, (1 << 26) + 5);
+      Datatype copies[$];
+      MessageRecord batch[$];
+      write_copies(counted, 600, copies);
+      core_reset_pulse();
+      for (int e = 0; e < engines; e++) begin
+        MessageRecord m = make_message(copies[e], 48'h7_0000_0000 + 48'(e) * 48'h100_0000,
+                                       (level == 0) ? 32'h8000_0005 : 32'd1, $sformatf("long count on level %0d", level), 1'b1);
+        submit(m);
+        batch.push_back(m);
+      end
+      clk_tick(600);
+      expect_consecutive($sformatf("long count on level %0d", level), batch, 0);
+      foreach (batch[e]) begin
+        MessageRecord m = batch[e];
+        Prediction p = m.candidates[0].prediction;
+        if (m.flits < 20 || cycle - m.flit_cycle > 100)
+          fail($sformatf("long count on level %0d: engine %0d stopped after %0d flits, %0d cycles ago", level, e, m.flits,
+                         cycle - m.flit_cycle));
+        if (host_seen[e].size() > p.lines.size()) fail("bench: the model's prefix of a long count is too short");
+        foreach (host_seen[e][i]) begin
+          if (host_seen[e][i] !== p.lines[i])
+            fail($sformatf("long count on level %0d, engine %0d: host request %0d is %h, expected %h", level, e, i,
+                           host_seen[e][i], p.lines[i]));
+        end
+      end
+      $display("core_reset: long counts on level %0d still packing on every engine after %0d flits", level, batch[0].flits);
+    end
+    core_reset_pulse();
+    check_idle();
   endtask
 
   // keeps the engines busy across the next axil_rst_n pulse
@@ -1188,6 +1389,31 @@ module dtpack_tb;
       fail("pending writes and reads did not start with the write after a read");
     for (int i = 1; i < 6; i++) begin
       if (response_order[i] == response_order[i - 1]) fail("pending reads and writes did not alternate");
+    end
+
+    // an access that arrives while the previous response is held waits for its handshake
+    for (int held = 0; held < 2; held++) begin
+      string first = held ? "R" : "W";
+      response_order.delete();
+      if (held) read_response_pattern.set(0);
+      else write_response_pattern.set(0);
+      fork
+        if (held) reg_read(REG_CONFIG, data);
+        else reg_write(REG_CONTROL, 32'h0);
+        begin
+          while (!(held ? s_axil_rvalid : s_axil_bvalid)) axil_tick();
+          if (held) reg_write(REG_CONTROL, 32'h0);
+          else reg_read(REG_CONFIG, data);
+        end
+        begin
+          while (!(held ? s_axil_rvalid : s_axil_bvalid)) axil_tick();
+          axil_tick(40);
+          write_response_pattern.set(100);
+          read_response_pattern.set(100);
+        end
+      join
+      if (response_order.size() != 2 || response_order[0] != first)
+        fail($sformatf("an access pending behind a held %s response was answered first", held ? "read" : "write"));
     end
 
     // identification and control
@@ -1397,6 +1623,33 @@ module dtpack_tb;
     wait_quiet();
     if (big.flits != 64 || huge.flits != 1024) fail("4 KB or 64 KB message took the wrong number of flits");
     $display("FIGURE cycles %0d", cycle - start);
+    cycle_output_slots(2);
+    cycle_output_slots(1);
+    check_arbiters();
+  endtask
+
+  // messages of a few flits until every engine has passed through all 64 slots
+  // of its output buffer. with two flits the last flag alternates from slot to
+  // slot, and with one flit every slot holds a last flit
+  task automatic cycle_output_slots(int flits);
+    Datatype short_type = TypeFactory::dense($sformatf("flits_%0d", flits), 8, 8);
+    MessageRecord sent[$];
+    int done[8];
+    int needed = 64 / flits + 1;
+    int least = 0;
+    write_program(short_type, 740 + 2 * flits);
+    for (int round = 0; round < 8 && least < needed; round++) begin
+      for (int i = 0; i < 16 * engines; i++) begin
+        sent.push_back(send(short_type, 48'h40_0000_0000 + 48'(sent.size()) * 48'h100, 8 * flits, "short"));
+      end
+      wait_quiet();
+      foreach (done[e]) done[e] = 0;
+      foreach (sent[i]) done[sent[i].engine]++;
+      least = sent.size();
+      for (int e = 0; e < engines; e++) if (done[e] < least) least = done[e];
+    end
+    if (least < needed) fail($sformatf("bench: an engine ran only %0d of %0d messages of %0d flits", least, sent.size(), flits));
+    $display("review: %0d messages of %0d flit(s) each, at least %0d on every engine", sent.size(), flits, least);
   endtask
 
   // contiguous 16-byte blocks on every engine at 200 cycles of host latency

@@ -15,6 +15,7 @@ package dtpack_tb_pkg;
     longint count;
     longint stride;
     bit count_first;
+    bit hoist;
     TypeNode body[$];
 
     static function TypeNode block(int length, longint disp, int outer = 0);
@@ -52,6 +53,7 @@ package dtpack_tb_pkg;
       n.count = count;
       n.stride = stride;
       n.count_first = count_first;
+      n.hoist = hoist;
       foreach (body[i]) n.body.push_back(body[i].copy());
       return n;
     endfunction
@@ -97,8 +99,6 @@ package dtpack_tb_pkg;
       return t;
     endfunction
 
-    // a loop compiles to a count load and a stride load ahead of its body, and the
-    // last word of a body closes its level
     local function void emit(TypeNode nodes[$], int level, longint offsets[LEVELS]);
       foreach (nodes[i]) begin
         TypeNode n = nodes[i];
@@ -119,30 +119,46 @@ package dtpack_tb_pkg;
             logical.push_back(w);
           end
           NODE_LOOP: begin
-            longint inner_offsets[LEVELS] = offsets;
-            int stride_index;
-            logical_word_t count_load, stride_load;
-            inner_offsets[level + 1] = offsets[level] + n.disp;
-            if (level + 1 > depth) depth = level + 1;
-            count_load.kind = KIND_COUNT;
-            count_load.level = level + 1;
-            count_load.close = '0;
-            count_load.value = n.count;
-            count_load.target = -1;
-            stride_load.kind = KIND_STRIDE;
-            stride_load.level = level + 1;
-            stride_load.close = '0;
-            stride_load.value = n.stride;
-            if (n.count_first) logical.push_back(count_load);
-            stride_index = logical.size();
-            logical.push_back(stride_load);
-            if (!n.count_first) logical.push_back(count_load);
-            logical[stride_index].target = logical.size();
-            emit(n.body, level + 1, inner_offsets);
-            logical[logical.size() - 1].close[level + 1] = 1'b1;
+            int waiting[$];
+            emit_loop(n, level, offsets, waiting);
           end
         endcase
       end
+    endfunction
+
+    // a loop compiles to a count load and a stride load ahead of its body, and the
+    // last word of the body closes its level. a hoisted first child has its loads
+    // ahead of its parent's loop-back target, so its count comes back by re-entry
+    local function void emit_loop(TypeNode n, int level, longint offsets[LEVELS], ref int waiting[$]);
+      longint inner_offsets[LEVELS] = offsets;
+      TypeNode rest[$] = n.body;
+      int stride_index;
+      logical_word_t count_load, stride_load;
+      inner_offsets[level + 1] = offsets[level] + n.disp;
+      if (level + 1 > depth) depth = level + 1;
+      count_load.kind = KIND_COUNT;
+      count_load.level = level + 1;
+      count_load.close = '0;
+      count_load.value = n.count;
+      count_load.target = -1;
+      stride_load.kind = KIND_STRIDE;
+      stride_load.level = level + 1;
+      stride_load.close = '0;
+      stride_load.value = n.stride;
+      if (n.count_first) logical.push_back(count_load);
+      stride_index = logical.size();
+      logical.push_back(stride_load);
+      if (!n.count_first) logical.push_back(count_load);
+      waiting.push_back(stride_index);
+
+      if (rest.size() > 0 && rest[0].kind == NODE_LOOP && rest[0].hoist) begin
+        emit_loop(rest.pop_front(), level + 1, inner_offsets, waiting);
+      end else begin
+        foreach (waiting[k]) logical[waiting[k]].target = logical.size();
+        waiting.delete();
+      end
+      emit(rest, level + 1, inner_offsets);
+      logical[logical.size() - 1].close[level + 1] = 1'b1;
     endfunction
 
     function void compile();
@@ -160,7 +176,14 @@ package dtpack_tb_pkg;
       start.target = 1;
       logical.push_back(start);
       if (body.size() == 0) body.push_back(TypeNode::none());
-      emit(body, 0, offsets);
+      if (body[0].kind == NODE_LOOP && body[0].hoist) begin
+        int waiting[$] = '{0};
+        TypeNode rest[$] = body;
+        emit_loop(rest.pop_front(), 0, offsets, waiting);
+        emit(rest, 0, offsets);
+      end else begin
+        emit(body, 0, offsets);
+      end
       logical[logical.size() - 1].close[0] = 1'b1;
 
       // word 0 stays first and the rest may be laid out in any order
@@ -281,6 +304,14 @@ package dtpack_tb_pkg;
           budget--;
         end
       end
+
+      // a hoisted loop must be the only loop of its body, because a sibling's
+      // loads would overwrite the reload and stride that its re-entry uses
+      if (nodes.size() > 0 && nodes[0].kind == NODE_LOOP) begin
+        int loops = 0;
+        foreach (nodes[i]) if (nodes[i].kind == NODE_LOOP) loops++;
+        nodes[0].hoist = loops == 1 && $urandom_range(1) == 0;
+      end
     endfunction
 
     function Datatype random_type(string name, int budget);
@@ -300,6 +331,7 @@ package dtpack_tb_pkg;
       for (int level = 1; level < LEVELS; level++) begin
         TypeNode loop = TypeNode::loop(1 + $urandom_range(1), random_stride(24), longint'($urandom_range(16)) - 8,
                                        1'($urandom_range(1)));
+        loop.hoist = 1'($urandom_range(1));
         if (parent == null) t.body.push_back(loop);
         else parent.body.push_back(loop);
         parent = loop;
@@ -308,6 +340,61 @@ package dtpack_tb_pkg;
       parent.body.push_back(TypeNode::block(3, 20, 2));
       t.body.push_back(TypeNode::block(5, -3));
       t.shuffle = 1;
+      t.compile();
+      return t;
+    endfunction
+
+    // a loop on every level with a count of 2 or 3, loaded once and then
+    // reloaded only by re-entry
+    function Datatype nested(string name);
+      Datatype t = new(name, 200);
+      TypeNode parent = null;
+      for (int level = 1; level < LEVELS; level++) begin
+        TypeNode loop = TypeNode::loop(2 + (level % 3 == 0), random_stride(24), longint'($urandom_range(16)) - 8,
+                                       1'($urandom_range(1)));
+        loop.hoist = 1'b1;
+        if (parent == null) t.body.push_back(loop);
+        else parent.body.push_back(loop);
+        parent = loop;
+      end
+      parent.body.push_back(TypeNode::block(1 + $urandom_range(15), 0));
+      parent.body.push_back(TypeNode::block(3, 20, 2));
+      t.body.push_back(TypeNode::block(5, -3));
+      t.shuffle = 1;
+      t.compile();
+      return t;
+    endfunction
+
+    // loops nested down to the given level, each run once except the innermost,
+    // which runs count times over one block
+    static function TypeNode chain(int level, longint count, int length, longint disp = 0);
+      TypeNode top = null;
+      TypeNode parent = null;
+      for (int depth = 1; depth <= level; depth++) begin
+        TypeNode loop = TypeNode::loop((depth == level) ? count : 1, (depth == level) ? length : 64,
+                                       (depth == 1) ? disp : 0);
+        if (parent == null) top = loop;
+        else parent.body.push_back(loop);
+        parent = loop;
+      end
+      parent.body.push_back(TypeNode::block(length, 0));
+      return top;
+    endfunction
+
+    // one chain per level, each with the same long count of one-byte blocks
+    static function Datatype long_counts(string name, longint count);
+      Datatype t = new(name, 1 << 16);
+      for (int level = 1; level < LEVELS; level++) t.body.push_back(chain(level, count, 1, 4096 * level));
+      t.compile();
+      return t;
+    endfunction
+
+    // dense 8-byte elements counted on one level, level 0 taking its count
+    // from the descriptor
+    static function Datatype counted_on(string name, int level, longint count);
+      Datatype t = new(name, 8);
+      if (level == 0) t.body.push_back(TypeNode::block(8, 0));
+      else t.body.push_back(chain(level, count, 8));
       t.compile();
       return t;
     endfunction
@@ -375,6 +462,7 @@ package dtpack_tb_pkg;
   class ReadyPattern;
     int percent;
     int burst;
+    int period;
     int left;
     bit state;
 
@@ -385,11 +473,27 @@ package dtpack_tb_pkg;
     function void set(int percent, int burst = 1);
       this.percent = percent;
       this.burst = burst;
+      period = 0;
       left = 0;
       state = 1;
     endfunction
 
+    // ready for one cycle in every period
+    function void set_period(int period);
+      set(0);
+      this.period = period;
+      left = period - 1;
+    endfunction
+
     function bit next();
+      if (period > 0) begin
+        if (left == 0) begin
+          left = period - 1;
+          return 1;
+        end
+        left--;
+        return 0;
+      end
       if (percent >= 100) return 1;
       if (percent <= 0) return 0;
       if (left == 0) begin
@@ -424,6 +528,8 @@ package dtpack_tb_pkg;
     bit last_seen;
     bit completed;
     bit dead;
+    bit endless;
+    longint flit_cycle;
     longint accept_cycle;
     longint last_cycle;
     longint complete_cycle;
