@@ -23,3 +23,6 @@ SCAN_WRITE_NETLIST = ODB_FILE=$(SCAN_DIR)/layout.odb VERILOG_FILE=$(SCAN_DIR)/ne
 SCAN_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
 SCAN_SIM = poppy sim --threads 4 --build-threads 4 -nospecify $(SCAN_DIR)/cells/*.v $(sort $(wildcard tb/macros/*.sv)) \
   $(SCAN_DIR)/netlist.v tb/scan_tb.sv --top scan_tb --seed 1 +chains=$(SCAN_DIR)/chain_lengths.hex
+
+# the netlist of a layout database, for the equivalence proof
+WRITE_NETLIST = laypnr -threads 4 -exit $(FLOW_HOME)/scripts/write_verilog.tcl

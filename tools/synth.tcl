@@ -1,7 +1,6 @@
-# gatesyn tools/synth.tcl OUT_DIR NUM_ENGINES RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
 set out [lindex $argv 0]
-set engines [lindex $argv 1]
-set sources [lrange $argv 2 end]
+set sources [lrange $argv 1 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out
 
@@ -32,7 +31,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top dtpack -parameter NUM_ENGINES=$engines $sources
+# Clock gates are inferred beside those that the RTL instantiates. The
+# enables of the loop stack and of the output buffer's message queue come from
+# the cache read data (the loop's exit decision and the start of the staged
+# descriptor), so those registers keep their multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {*.u_loop_stack.* *.u_output_buffer.message_ids*}
+
+read_rtl -top dtpack $sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize -stages $out/stages
