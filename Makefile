@@ -1,30 +1,38 @@
 include tools/tools.mk
 
 BUILD_DIR ?= $(CURDIR)/build
-NUM_ENGINES ?= 6
 RTL_FILES ?= rtl/dtpack_pkg.sv $(filter-out rtl/dtpack_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RESULTS = $(BUILD_DIR)/flow/results/asap7/dtpack/base
+FLOW = $(BUILD_DIR)/flow
+RESULTS = $(FLOW)/results/asap7/dtpack/base
 STAMPS = $(BUILD_DIR)/stamps
 
 # pictures come from OpenROAD, which reads the layout as DEF
 VIEW = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_DIR)/flow BUILD_DIR=$(BUILD_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW) BUILD_DIR=$(BUILD_DIR) \
   OPENROAD_EXE=$(shell command -v openroad)
 
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(BUILD_DIR)/syn/dtpack.v constraints/func.sdc \
+FLOORPLAN_INPUTS = $(STAMPS)/synth constraints/func.sdc \
   flow/config.mk flow/floorplan.tcl flow/columns.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/pdn.tcl tools/tools.mk
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl tools/tools.mk
-REPORT_INPUTS = $(STAMPS)/place constraints/func.sdc flow/report_placed.tcl \
-  flow/picture.tcl
+  flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/sequencer_region.tcl flow/scan_stitch.tcl \
+  flow/place_repair.tcl flow/loop_nets.tcl tools/tools.mk
+CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/loop_nets.tcl \
+  flow/clock_arrival.tcl flow/scan_restitch.tcl tools/tools.mk
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/grt_prepare.tcl flow/grt_release.tcl flow/loop_nets.tcl \
+  flow/clock_arrival.tcl tools/tools.mk
+ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/route_finish.tcl tools/tools.mk
+FINAL_INPUTS = $(STAMPS)/route flow/config.mk flow/final_rc.tcl tools/tools.mk
+GDS_INPUTS = $(STAMPS)/final flow/config.mk tools/tools.mk
+REPORT_SCRIPTS = constraints/func.sdc flow/report.tcl flow/loop_nets.tcl flow/clock_arrival.tcl flow/picture.tcl \
+  tools/tools.mk
 
 # A stage runs again only when the content of its inputs (files, and the stamp
 # of the stage before) differs from that of its last good run, or when its
 # result is missing.
 define stage
 	@mkdir -p $(STAMPS); \
-	hash=$$({ sha256sum $(2); echo '$(NUM_ENGINES) $(RTL_FILES)'; } | sha256sum | cut -c1-16); \
+	hash=$$({ sha256sum $(2); echo '$(RTL_FILES)'; } | sha256sum | cut -c1-16); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -32,39 +40,195 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place report run-synth run-floorplan run-place run-report
+# the layout of a stage as DEF, beside its database
+define write_def
+	$(LAYOUT) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
+	  ODB_FILE=$(RESULTS)/$(2).odb DEF_FILE=$(FLOW)/$(3).def > /dev/null
+endef
 
-all: report
+# timing, loop, clocks and cells of a stage, and its picture
+define report
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+	  REPORT_STAGE=$(1) REPORT_ODB=$(2).odb REPORT_SDC=$(3).sdc > /dev/null
+	$(VIEW) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=$(1)_picture \
+	  DEF_FILE=$(FLOW)/$(4).def IMAGE_FILE=$(FLOW)/$(4).png > /dev/null
+endef
+
+.PHONY: all synth floorplan place cts grt route final gds
+.PHONY: run-synth run-floorplan run-place run-cts run-grt run-route run-final run-gds
+
+all: route
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD_DIR)/syn/dtpack.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/flow/floorplan.def)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW)/floorplan.def)
 
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/flow/placed.def)
+	$(call stage,place,$(PLACE_INPUTS) $(REPORT_SCRIPTS),$(FLOW)/placed.def)
 
-report: place
-	$(call stage,report,$(REPORT_INPUTS),$(BUILD_DIR)/flow/placed.png)
+cts: place
+	$(call stage,cts,$(CTS_INPUTS) $(REPORT_SCRIPTS),$(FLOW)/cts.def)
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS) $(REPORT_SCRIPTS),$(FLOW)/grt.def)
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(FLOW)/routed.def)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS) $(REPORT_SCRIPTS),$(FLOW)/final.def)
+
+gds: final
+	$(call stage,gds,$(GDS_INPUTS),$(FLOW)/final.gds)
 
 run-synth:
 	mkdir -p $(BUILD_DIR)/syn
 	$(SYNTHESIZE) > $(BUILD_DIR)/syn/synth.log 2>&1
 
 run-floorplan:
-	rm -rf $(BUILD_DIR)/flow
-	mkdir -p $(BUILD_DIR)/flow
-	$(LAYOUT) do-yosys do-1_synth do-floorplan > $(BUILD_DIR)/flow/floorplan.log 2>&1
-	$(LAYOUT) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_def \
-	  ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(BUILD_DIR)/flow/floorplan.def > /dev/null
+	rm -rf $(FLOW)
+	mkdir -p $(FLOW)
+	$(LAYOUT) do-yosys do-1_synth do-floorplan > $(FLOW)/floorplan.log 2>&1
+	$(call write_def,2,2_floorplan,floorplan)
 
 run-place:
-	$(LAYOUT) do-place > $(BUILD_DIR)/flow/place.log 2>&1
-	$(LAYOUT) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_def \
-	  ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(BUILD_DIR)/flow/placed.def > /dev/null
+	$(LAYOUT) do-place > $(FLOW)/place.log 2>&1
+	$(call write_def,3,3_place,placed)
+	$(call report,3_place,3_place,3_place,placed)
 
-run-report:
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing > /dev/null
-	$(VIEW) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	  DEF_FILE=$(BUILD_DIR)/flow/placed.def IMAGE_FILE=$(BUILD_DIR)/flow/placed.png > /dev/null
+run-cts:
+	$(LAYOUT) do-cts > $(FLOW)/cts.log 2>&1
+	$(call write_def,4,4_cts,cts)
+	$(call report,4_cts,4_cts,4_cts,cts)
+
+run-grt:
+	$(LAYOUT) do-grt > $(FLOW)/grt.log 2>&1
+	$(call write_def,5_1,5_1_grt,grt)
+	$(call report,5_1_grt,5_1_grt,5_1_grt,grt)
+
+run-route:
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW)/route.log 2>&1
+	$(call write_def,5,5_route,routed)
+
+run-final:
+	$(LAYOUT) do-finish > $(FLOW)/final.log 2>&1
+	cp $(RESULTS)/6_final.def $(FLOW)/final.def
+	$(call report,6_final,6_final,6_final,final)
+
+run-gds:
+	$(LAYOUT) do-gds > $(FLOW)/gds.log 2>&1
+	cp $(RESULTS)/6_final.gds $(FLOW)/final.gds
+
+# checks beside sign-off: four-state reset, equivalence and scan flush
+
+include tools/checks.mk
+
+XCHECK_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv tb/xcheck_tb.sv
+XCHECK_INPUTS = $(XCHECK_SOURCES) tools/checks.mk
+
+EQUIV_DIR = $(BUILD_DIR)/equiv
+NETLIST ?= $(BUILD_DIR)/syn/dtpack.v
+EQUIV_INPUTS = $(NETLIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/equiv_synth.tcl tools/equiv.yaml \
+  tools/checks.mk scripts/strip_ports.py scripts/equiv_verdict.py
+
+# the last database of the layout flow, unless one is named
+SCAN_DIR = $(BUILD_DIR)/scan
+SCAN_ODB ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+SCAN_CHAINS ?= $(FLOW)/reports/asap7/dtpack/base/scan_chains.txt
+SCAN_INPUTS = $(SCAN_ODB) $(SCAN_CHAINS) tb/scan_tb.sv $(sort $(wildcard tb/macros/*.sv)) tools/checks.mk \
+  scripts/scan_chains.py
+
+.PHONY: xcheck equiv scan-flush run-xcheck run-equiv run-scan-flush
+
+xcheck:
+	$(call stage,xcheck,$(XCHECK_INPUTS),$(BUILD_DIR)/xcheck/xcheck.log)
+
+equiv:
+	$(call stage,equiv,$(EQUIV_INPUTS),$(EQUIV_DIR)/out/report.json)
+
+scan-flush:
+	@test -n "$(SCAN_ODB)" || { echo "scan-flush: no layout database in $(RESULTS)"; exit 1; }
+	$(call stage,scan-flush,$(SCAN_INPUTS),$(SCAN_DIR)/scan.log)
+
+run-xcheck:
+	mkdir -p $(BUILD_DIR)/xcheck
+	@start=$$(date +%s); $(XCHECK_SIM) > $(BUILD_DIR)/xcheck/xcheck.log 2>&1; status=$$?; \
+	grep -E 'ERROR|XCHECK' $(BUILD_DIR)/xcheck/xcheck.log; \
+	echo "xcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(BUILD_DIR)/xcheck/xcheck.log
+
+# scan_out comes off both sides, but scan_in stays an input of both. With
+# scan_en held low it reaches only unselected scan pins. Taken off the netlist
+# it leaves the synthesis hints unusable, and the placed netlist then gave no
+# answer in 14 minutes instead of a proof in under one.
+run-equiv:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
+	$(EQUIV_SYNTHESIZE) > $(EQUIV_DIR)/synth.log 2>&1
+	@cmp -s $(NETLIST) $(EQUIV_DIR)/syn/dtpack.v || echo "equiv: $(NETLIST) is not the netlist of the hints run"
+	$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1
+	cp $(EQUIV_DIR)/reference.v.boxes $(EQUIV_DIR)/in/reference.v.boxes
+	cp $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/in/reference.v
+	python3 scripts/strip_ports.py $(NETLIST) $(EQUIV_DIR)/in/netlist.v --top dtpack --port scan_out
+	$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s); \
+	$(EQUIV_PROVE) > out/run.log 2>&1; status=$$?; \
+	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	python3 $(CURDIR)/scripts/equiv_verdict.py out/report.json $$status
+
+run-scan-flush:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)/cells
+	cp $(SCAN_ODB) $(SCAN_DIR)/layout.odb
+	cp $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.txt
+	python3 scripts/scan_chains.py $(SCAN_DIR)/scan_chains.txt $(SCAN_DIR)/chain_lengths.hex
+	$(SCAN_WRITE_NETLIST) > $(SCAN_DIR)/netlist.log 2>&1
+	for flavor in L SL; do \
+	  for model in $(SCAN_MODELS); do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavor'/g' $$model > $(SCAN_DIR)/cells/$${flavor}_$$(basename $$model); \
+	  done; \
+	done
+	@start=$$(date +%s); $(SCAN_SIM) > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
+	grep -E 'ERROR|SCAN' $(SCAN_DIR)/scan.log; \
+	echo "scan-flush: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
+
+# the layout held to the floorplan, scan and flow targets
+
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) CONFIG=flow/config.mk CHAINS=$(FLOW)/reports/asap7/dtpack/base/scan_chains.txt
+ROUTE_DRC = $(FLOW)/reports/asap7/dtpack/base/5_route_drc.rpt
+
+.PHONY: check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff ci
+
+check-floorplan: place
+	@$(CHECK_ENV) DEF=$(FLOW)/placed.def STAGE=placed openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|FLOORPLAN)' $(BUILD_DIR)/check_floorplan.log; \
+	[ $$status -eq 0 ] && grep -q '^FLOORPLAN PASS' $(BUILD_DIR)/check_floorplan.log
+
+check-flow: route
+	@$(CHECK_ENV) DEF=$(FLOW)/routed.def openroad -exit -no_init scripts/check_flow.tcl \
+	  > $(BUILD_DIR)/check_flow.log 2>&1 || { tail -5 $(BUILD_DIR)/check_flow.log; exit 1; }
+	python3 scripts/check_flow.py $(BUILD_DIR)/check_flow.log $(ROUTE_DRC) signoff/pending
+
+# the last netlist of the flow, scan stitched, for the equivalence proof
+final-netlist: route
+	ODB_FILE=$(RESULTS)/5_route.odb VERILOG_FILE=$(FLOW)/routed.v $(WRITE_NETLIST) > $(FLOW)/routed_netlist.log 2>&1
+
+equiv-final: final-netlist
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/routed.v
+
+# sign-off: function groups, the early check on the placed layout, the whole run
+signoff-function:
+	signoff run signoff/dtpack.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_DIR)/signoff/function
+
+signoff-early: place
+	signoff run signoff/dtpack.toml --early $(FLOW)/placed.def -j 8 --out $(BUILD_DIR)/signoff/early
+
+signoff: gds xcheck scan-flush check-floorplan check-flow equiv-final
+	signoff run signoff/dtpack.toml -j 4 --out $(BUILD_DIR)/signoff/dtpack
+
+# the test command
+ci: signoff-function xcheck check-floorplan signoff-early scan-flush check-flow equiv-final

@@ -43,10 +43,32 @@ proc sram_role {inst} {
   return [list $role $engine]
 }
 
+# from six engines on an engine column stacks its five SRAMs; with fewer the
+# core is shorter than that stack, and the cache stands beside the landing pair
+proc column_layout {engine_count} {
+  return [expr {$engine_count >= 6 ? "stacked" : "beside"}]
+}
+
+# Least core height of each layout: the stack of 46.8 + 42.0 + 46.8 um with
+# room for rows, or the landing and output rows, their row halos and a band
+# between them. Over the SRAMs only M6 runs across a column, so the buses
+# that cross the west columns (response 515, flit chain 539, dispatch 108 and
+# copy 76 bits) need a band of 1,238 / 48 tracks a micron, about 26 um.
+proc layout_height {layout} {
+  if {$layout eq "stacked"} {
+    return 150.0
+  }
+  return [expr {2 * 46.8 + 2 * 1.0 + 26.0}]
+}
+
 # the column plan as a dict:
+#   layout           stacked or beside
 #   engines          engine indices, west to east
 #   engine_x         engine -> west edge of its column
 #   engine_srams     engine -> role -> instances, in bit order
+#   column_width     width of an engine column
+#   pair_width       width of a landing or output pair and its channel
+#   channel          width of the channel between the SRAMs of a pair
 #   control          stacks of control SRAMs, west to east, each {x {instances}}
 #   control_x, spine_x   {west east} of the control column and the spine
 proc column_plan {} {
@@ -93,7 +115,9 @@ proc column_plan {} {
     }
   }
 
-  # control SRAMs in stacks as tall as the core: the store banks first, then the queues
+  # control SRAMs in stacks as tall as the core: the store banks first, then
+  # the queues; the macros of a stack stand two rows apart, since the router
+  # could not reach a pin next to an abutting neighbour
   set control [lsort -integer -index 0 [lsort -dictionary -index 1 $control]]
   set stacks {}
   set stack {}
@@ -107,7 +131,7 @@ proc column_plan {} {
       set height 0.0
     }
     lappend stack $inst
-    set height [expr {$height + $macro_height}]
+    set height [expr {$height + $macro_height + 0.54}]
   }
   if {[llength $stack] > 0} {
     lappend stacks $stack
@@ -132,14 +156,50 @@ proc column_plan {} {
   }
   set control_ux [expr {$x + $strip}]
 
-  # engine columns: two 64x256 SRAMs side by side and a channel of 15.5 um
-  set sram_width [microns [[[lindex [dict get $engine_srams [lindex $engines 0] landing] 0] getMaster] getWidth]]
-  set column_width [expr {2 * $sram_width + 15.5}]
-  set west_count [expr {($count + 1) / 2}]
-  set spine_width [expr {$core_ux - $control_ux - $count * $column_width}]
-  if {$spine_width < 40.0} {
-    error [format "columns: the spine is %.1f um wide, too narrow for the host and flit ports; the core needs to be wider" $spine_width]
+  # A pair is two 64x256 SRAMs side by side across a channel, 15.5 um wide in
+  # a stacked column. Beside a cache the channel widens to 24 um: it holds the
+  # pair's registers, the response stage and the hold cells of the SRAM
+  # inputs, and faces 1,024 data pins, each SRAM's 256 write data pins within
+  # 12.3 um of its edge. The band between the cache and the pair keeps the
+  # rest of the column's width.
+  set first [lindex $engines 0]
+  set sram_width [microns [[[lindex [dict get $engine_srams $first landing] 0] getMaster] getWidth]]
+  set cache_width [microns [[[dict get $engine_srams $first cache] getMaster] getWidth]]
+  set layout [column_layout $count]
+  set pair_channel [expr {$layout eq "stacked" ? 15.5 : 24.0}]
+  set pair_width [expr {2 * $sram_width + $pair_channel}]
+
+  if {$layout eq "stacked"} {
+    # the spine takes what the columns leave
+    set column_width $pair_width
+    set spine_width [expr {$core_ux - $control_ux - $count * $column_width}]
+    if {$spine_width < 40.0} {
+      error [format "columns: the spine is %.1f um wide, too narrow for the host and flit ports; the core needs to be wider" $spine_width]
+    }
+  } else {
+    # the spine is as wide as the longer of its pin rows plus 4 um on each
+    # side, and the columns share the rest; each holds a pair, the cache,
+    # and a band of rows between them for the sequencer
+    set south 0
+    set north 0
+    foreach term [$block getBTerms] {
+      set port [$term getName]
+      if {[string match host_* $port] || $port eq "clk"} {
+        incr south
+      } elseif {[string match m_axis_* $port]} {
+        incr north
+      }
+    }
+    set spine_width [expr {max($south * 3 * 0.048, $north * 2 * 0.064) + 2 * 4.0}]
+    set column_width [expr {($core_ux - $control_ux - $spine_width) / $count}]
+    set band [expr {$column_width - $pair_width - $cache_width}]
+    if {$band < 20.0} {
+      error [format "columns: an engine column is %.1f um wide, which leaves %.1f um between its pair and its cache, under the 20 um that the sequencer needs; the core needs to be wider" \
+        $column_width $band]
+    }
   }
+
+  set west_count [expr {($count + 1) / 2}]
   set engine_x [dict create]
   set x $control_ux
   foreach engine $engines {
@@ -154,6 +214,7 @@ proc column_plan {} {
     set spine_x [list $x [expr {$x + $spine_width}]]
   }
 
-  return [dict create engines $engines engine_x $engine_x engine_srams $engine_srams \
-    column_width $column_width control $placed control_x [list $core_lx $control_ux] spine_x $spine_x]
+  return [dict create layout $layout engines $engines engine_x $engine_x engine_srams $engine_srams \
+    column_width $column_width pair_width $pair_width channel $pair_channel west_count $west_count \
+    control $placed control_x [list $core_lx $control_ux] spine_x $spine_x]
 }

@@ -9,6 +9,9 @@ export PLATFORM = asap7
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/syn/dtpack.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# the flow unsets SDC_FILE before the hook that reads the constraints again
+# after the clock tree
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
@@ -23,6 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+# the floorplan's timing repair pads hold under ideal clocks; timing-driven
+# placement removes the netlist's buffers anyway
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -31,13 +37,33 @@ export MACRO_ROWS_HALO_Y = 1
 # each; the platform's 10 um would close the channels of the engine columns
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sequencer_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree; timing is repaired in the hook, after the SRAM clocks are
+# joined to the tree and the constraints are read again
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The skew bound keeps the registers of a scan chain close in time, which
+# spares hold buffers on the chains' short paths from QN to SI.
+export CTS_ARGS = -max_skew 25 -max_sink_slew 60
+export HOLD_SLACK_MARGIN = 3
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_release.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+
+# sign-off
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 # run
 export NUM_CORES = 8

@@ -47,6 +47,48 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# synthesis ties the test enable of the clock gates that it infers low;
+# those gates must open in shift, so their SE joins scan_en too
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+        if {![string match TIELO* [$driver getName]]} {
+          error "scan swap: the test enable of [$inst getName] is driven by [$driver getName], not by a tie"
+        }
+        lappend ties [$iterm getInst]
+      }
+    }
+    $se disconnect
+  }
+  $se connect $scan_enable
+  incr opened
+}
+foreach tie [lsort -unique $ties] {
+  set net NULL
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $opened clock gates now take scan_en on SE"
+
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 if {$left > 0} {
   error "scan swap: $left flops have no scan twin"
