@@ -435,15 +435,48 @@ next to the west pins. The spine holds ``host_port`` (south) and
 ``flit_port`` (north), under and over the host and flit pins in the middle of
 the south and north edges. The east edge has no pins.
 
-Each engine is a column about 82 um wide. Its landing SRAMs sit on the south
-edge and its output SRAMs on the north edge, each pair mirrored so that both
-pin edges face one channel between them, which holds that buffer's registers
-and one hold buffer per SRAM input. The cache and the engine logic fill the
-middle band. An engine column stacks 46.8 + 42.0 + 46.8 = 135.6 um of
-macros, so the floorplan fails when the core is less than 150 um tall. The
-response bus runs along the south band and the flit bus along the north band,
-each re-registered once per engine column; the flit bus is a merge chain, so
-one 512-bit bus crosses each column.
+Each engine is a column. Its landing SRAMs sit on the south edge and its
+output SRAMs on the north edge, each pair mirrored so that both pin edges face
+one channel between them, which holds that buffer's registers and one hold
+buffer per SRAM input. From six engines on, the cache sits in the middle band
+between the pairs, and an engine column stacks 46.8 + 42.0 + 46.8 = 135.6 um
+of macros, so the floorplan fails when the core is less than 150 um tall.
+Below six engines the core is shorter than that stack, and the cache stands
+beside the landing pair with its pin edge towards the rows where the
+sequencer and the loop stack are placed. The column then needs the two SRAM
+rows, their 1 um halos and a band of at least 20 um of rows for the wires
+across the column, 2 x 46.8 + 2 x 1.0 + 20.0 = 115.6 um, and the floorplan
+fails under that height. The response bus runs along the south band and the
+flit bus along the north band, each re-registered once per engine column;
+the flit bus is a merge chain, so one 512-bit bus crosses each column.
+
+Sizes
+~~~~~
+
+``NUM_ENGINES`` is 3. Synthesis with clock gating gave 85,615 cells at three
+engines and 107,715 at four, and placement adds about a tenth, so three is
+the count nearest the planned 82,000 placed cells. The outline follows from
+the synthesized area at 56% utilization, with each flop counted at the size
+of its scan flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, synthesized
+     - 15,598.8 um2
+   * - growth of the flops into scan flops
+     - 2,445.7 um2
+   * - 21 SRAMs
+     - 25,344.5 um2
+   * - core at 56%, 486 rows of 0.27 um
+     - 590.490 x 131.220 um (77,484.1 um2), aspect 4.50
+   * - die, core plus 2.16 um on every side
+     - 594.810 x 135.540 um (80,620.5 um2)
+
+From west to east the strip holds the control column, engines 0 and 1, the
+spine and engine 2.
 
 Power uses M1 and M2 rails, an M8 and M9 mesh, via stacks between them, and
 M5 straps over the SRAMs to reach their M4 pins. Signals route on M1 to M7.
