@@ -20,8 +20,8 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/sequencer_region.tcl flow
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/loop_nets.tcl \
   flow/clock_arrival.tcl flow/scan_restitch.tcl tools/tools.mk
 GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/grt_prepare.tcl flow/grt_release.tcl flow/loop_nets.tcl \
-  flow/clock_arrival.tcl tools/tools.mk
-ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/route_finish.tcl tools/tools.mk
+  tools/tools.mk
+ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/route_finish.tcl flow/clock_arrival.tcl tools/tools.mk
 FINAL_INPUTS = $(STAMPS)/route flow/config.mk flow/final_rc.tcl tools/tools.mk
 GDS_INPUTS = $(STAMPS)/final flow/config.mk tools/tools.mk
 REPORT_SCRIPTS = constraints/func.sdc flow/report.tcl flow/loop_nets.tcl flow/clock_arrival.tcl flow/picture.tcl \

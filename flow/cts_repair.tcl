@@ -125,14 +125,19 @@ foreach item $sram_clocks {
 
   # A first guess takes the buffer as one stage and the wire at 1 ps a
   # micron; the taps are then tried in that order until one lands within a
-  # third of a stage of the target.
+  # third of a stage of the target. Taps more than 60 um from the SRAM come
+  # last: the estimate of a long clock wire came out 140 ps too slow against
+  # the extracted one, which left an SRAM 250 ps ahead of its readers.
   set ranked {}
   foreach candidate $candidates {
     lassign $candidate net arrival driver distance
-    lappend ranked [list [expr {abs($arrival + $stage + $distance - $target)}] {*}$candidate]
+    set far [expr {$distance > 60.0 ? 1000.0 : 0.0}]
+    lappend ranked [list [expr {$far + abs($arrival + $stage + $distance - $target)}] {*}$candidate]
   }
   set ranked [lsort -real -index 0 $ranked]
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
+  # buffer and net need different names, or the written netlist declares
+  # one name twice
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
   set buffer_net [odb::dbNet_create $block ${name}_clock]
   [$buffer findITerm Y] connect $buffer_net
   $clock_pin connect $buffer_net

@@ -18,7 +18,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # rail pitches (19 x 0.27 um) above the VDD straps.
 add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing [expr {19 * 0.27 - 0.12}] -pitch 10.8 \
   -offset [expr {0.135 + 10 * 0.27}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# Where an M9 strap crosses the edge of an SRAM grid beside a pair channel,
+# the stacks of the rails and the SRAM grid's M8 take V8 cuts that touch.
+# An offset of 4.05 um leaves 32 such cuts to the router's check, against 44
+# at 2.7 um.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.05
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2 \
   -min_width_layers {M3 M4 M5 M6 M7 M8}

@@ -73,14 +73,15 @@ foreach chain $chains {
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  set port [$block findBTerm $scan_out]
-  set old [$port getNet]
+  # the port's own buffer moves to the new last flop
+  set input [[$block findInst scan_out_buffer_$index] findITerm A]
+  set old [$input getNet]
   if {$old ne $previous} {
-    $port disconnect
+    $input disconnect
     if {$old ne "NULL"} {
       drop_unread $old
     }
-    $port connect $previous
+    $input connect $previous
   }
 
   puts $file "chain $index $clock [llength $ordered] $scan_in $scan_out"

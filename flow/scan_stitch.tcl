@@ -45,6 +45,9 @@ foreach inst [$block getInsts] {
 }
 
 set chains 32
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach clock {clk axil_clk} {
   if {![dict exists $flops $clock]} {
     error "scan stitch: no scan flop on $clock"
@@ -119,13 +122,22 @@ foreach chain $order {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # the scan output was tied low
+  # the scan output was tied low; it now gets a buffer of its own beside the
+  # pin, so that the port drives no flop's output net
   set old [$scan_out getNet]
   $scan_out disconnect
   if {$old ne "NULL"} {
     drop_unread $old
   }
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+  set output [odb::dbNet_create $block scan_out_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  $scan_out connect $output
+  set pin_box [$scan_out getBBox]
+  $buffer setLocation [expr {[$core xMin] + 2 * $row_height}] \
+    [expr {[$pin_box yMin] - ([$pin_box yMin] - [$core yMin]) % $row_height}]
+  $buffer setPlacementStatus PLACED
 
   puts $report "chain $index $clock [llength $members] [$scan_in getName] [$scan_out getName]"
   foreach flop $members {
