@@ -444,9 +444,11 @@ of macros, so the floorplan fails when the core is less than 150 um tall.
 Below six engines the core is shorter than that stack, and the cache stands
 beside the landing pair with its pin edge towards the rows where the
 sequencer and the loop stack are placed. The column then needs the two SRAM
-rows, their 1 um halos and a band of at least 20 um of rows for the wires
-across the column, 2 x 46.8 + 2 x 1.0 + 20.0 = 115.6 um, and the floorplan
-fails under that height. The response bus runs along the south band and the
+rows, their 1 um halos and a band of rows for the wires that cross the
+column, 2 x 46.8 + 2 x 1.0 + 26.0 = 121.6 um, and the floorplan fails under
+that height. The band carries the 1,238 bus bits that cross a west engine
+column (response bus, flit merge chain, dispatch and copy); M2, M4 and M6
+give 64.2 horizontal tracks per um, 48 at 75% use, so the bits need 25.8 um. The response bus runs along the south band and the
 flit bus along the north band, each re-registered once per engine column;
 the flit bus is a merge chain, so one 512-bit bus crosses each column.
 
@@ -477,6 +479,15 @@ of its scan flop:
 
 From west to east the strip holds the control column, engines 0 and 1, the
 spine and engine 2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit abd1cd5 ("Flit port: known qualifiers after
+reset"), after the first full pass through routing and sign-off. The outline
+is fixed with it and is never grown: die 594.810 x 135.540 um (die area
+80,620.5 um2), core 590.490 x 131.220 um. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 Power uses M1 and M2 rails, an M8 and M9 mesh, via stacks between them, and
 M5 straps over the SRAMs to reach their M4 pins. Signals route on M1 to M7.

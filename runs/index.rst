@@ -37,3 +37,13 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - not run
      - 135,304
      - ``r02_six_engines_placed.rst``
+   * - r03
+     - 3
+     - GDS, whole sign-off run
+     - +25.3 (flow), met (sign-off)
+     - 0
+     - +2.0 fast (flow); -8.6 slow (sign-off)
+     - 0
+     - 32 (V8, power grid)
+     - 77,484
+     - ``r03_three_engines_routed.rst``, ``r04_signoff.rst``

@@ -66,7 +66,7 @@ foreach inst $macros {
     incr caches
   }
 }
-set needed [expr {$caches >= 6 ? 150.0 : 2 * 46.8 + 2 * 1.0 + 20.0}]
+set needed [expr {$caches >= 6 ? 150.0 : 2 * 46.8 + 2 * 1.0 + 26.0}]
 verdict [expr {$core_height >= $needed}] [format "core height %.2f um, at least %.1f um for %d engine columns" $core_height $needed $caches]
 
 # macros: fixed, inside the core, on the grid, pairs facing their channel

@@ -39,3 +39,15 @@ reason = "scan flops are swapped in and stitched after the floorplan; functional
 
 [power]
 workload = "test=workload"
+
+# the project's floorplan check, seen to fail on a landing SRAM turned away from its channel
+[[fault]]
+name = "turned_landing_sram"
+build = "python3 tests/faults/turn_macro.py build/flow/placed.def"
+command = "make check-floorplan"
+says = "mirrored towards its channel"
+
+# outline fixed at RTL freeze: die 594.810 x 135.540 um, core 590.490 x 131.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 80620.6
