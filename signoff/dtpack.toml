@@ -51,3 +51,8 @@ says = "mirrored towards its channel"
 [[goal]]
 figure = "die_area_um2"
 max = 80620.6
+
+[[allow]]
+what = "constant_output"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
+reason = "requests are 64-byte line addresses, so address bits 5:0 are always zero"
