@@ -2,6 +2,9 @@ include = "signoff/dtpack.limits.toml"
 design = "design.json"
 patience = 3
 
+# clk and axil_clk come from one source, with axil_clk rising at every second clk edge
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/syn/dtpack.v"
 def = "build/flow/final.def"
