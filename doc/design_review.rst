@@ -79,22 +79,26 @@ the records in ``runs/``.
      - serious
      - SRAM clock pins are taken one tree stage ahead; channels are sized
        for one hold buffer per input.
-     - not run yet: the first clock-tree run at both corners
+     - run r03: SRAM clocks two stages ahead; 12,416 hold buffers in all
+       after routing; the density of each channel was not reported
    * - R9
      - At four engines the core is shorter than an engine column's stack of
        SRAMs.
      - serious
      - The floorplan script derives the outline from the synthesized area
-       and fails when the core is shorter than the column it needs; below
-       six engines the cache moves beside a pair.
-     - floorplan script runs, ``runs/``
+       and fails when the core is shorter than the column it needs (150 um
+       stacked, 121.6 um with the cache beside the landing pair); below six
+       engines the cache moves beside a pair.
+     - run r03 at three engines passes with a 131.22 um core; a run on a
+       netlist that must fail was not made
    * - R10
      - The loop budget added up to more than the period.
      - serious
      - The budget now leaves about 457 ps for the decision and selection;
        hold buffers stay off the loop; the ECO is one override level.
-     - placement run reports the loop path on its own; clock-tree and
-       routed runs not run yet
+     - run r03: +182.1 ps to the cache address and +201.7 ps to the level
+       registers after routing, no hold buffer on the loop; the ECO is not
+       built yet
    * - R11
      - A 512-byte message ended on a full flit without ``m_axis_tlast``.
      - minor
@@ -128,7 +132,8 @@ the records in ``runs/``.
      - minor
      - Match within 20 ps at both corners, with hold repair on the crossing
        paths.
-     - not run yet: the first clock-tree run
+     - run r03: 7.0 ps at SS and 7.8 ps at FF after routing; run r04: hold
+       met at FF and SS
    * - R17
      - The output buffer had no room for ``m_axis_tkeep`` and
        ``m_axis_tlast``.
