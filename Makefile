@@ -200,9 +200,12 @@ run-scan-flush:
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) CONFIG=flow/config.mk CHAINS=$(FLOW)/reports/asap7/dtpack/base/scan_chains.txt
 ROUTE_DRC = $(FLOW)/reports/asap7/dtpack/base/5_route_drc.rpt
 
-.PHONY: check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff ci
+.PHONY: check-floorplan run-check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff ci
 
 check-floorplan: place
+	$(MAKE) --no-print-directory run-check-floorplan
+
+run-check-floorplan:
 	@$(CHECK_ENV) DEF=$(FLOW)/placed.def STAGE=placed openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E '^(FAIL|FLOORPLAN)' $(BUILD_DIR)/check_floorplan.log; \

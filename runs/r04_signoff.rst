@@ -56,6 +56,21 @@ drop points at the completion-queue SRAM, whose VSS pins reach the grid
 through too little metal; the flow's own drop analysis showed SRAM supply
 pins with unjoined metal as well. It is not fixed.
 
+The DRC deck, run on 168 of the die's 840 windows, found two rules that
+stock blocks do not break, both in the power grid's stacks along the top
+edge of engine 1's landing SRAMs:
+
+::
+
+  rule/M6.W.2: 336 of 'Max. vertical width of M6 : 640nm' at (277.61, 48.08)
+  rule/V7.M7.EN.1: 82 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+The run ended in SIGNOFF FAIL, mostly on pending rows that no longer failed
+(rtl, equiv, gatesim, power, slack, electrical, parasitics, routing), which
+were then removed; the floorplan fault's build lacked the placed DEF, which
+the project's copy leaves out over 1 MB, and now names it (seen to pass with
+``--only faults``); runs/signoff.csv had no row.
+
 Not yet fed from points at the chip grid's pitch: both rails were fed over
 all their M9 pin shapes, which understates the drop of the rest of the grid.
 The checks that the second run had not reached when this record was written

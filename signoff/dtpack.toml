@@ -47,7 +47,8 @@ workload = "test=workload"
 [[fault]]
 name = "turned_landing_sram"
 build = "python3 tests/faults/turn_macro.py build/flow/placed.def"
-command = "make check-floorplan"
+command = "make run-check-floorplan"
+needs = ["build/flow/placed.def", "build/flow/reports/asap7/dtpack/base/scan_chains.txt"]
 says = "mirrored towards its channel"
 
 # outline fixed at RTL freeze: die 594.810 x 135.540 um, core 590.490 x 131.220 um
