@@ -88,3 +88,9 @@ load_ff = 5.0
 figure = "pack_bytes_per_engine_cycle"
 value = "bench_pack_bytes_per_cycle / bench_engines"
 min = 7.92
+
+# outline fixed at RTL freeze: die 594.810 x 135.540 um at 56% utilization,
+# never grown
+[[goal]]
+figure = "die_area_um2"
+max = 80620.6

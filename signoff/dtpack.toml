@@ -51,11 +51,6 @@ command = "make run-check-floorplan"
 needs = ["build/flow/placed.def", "build/flow/reports/asap7/dtpack/base/scan_chains.txt"]
 says = "mirrored towards its channel"
 
-# outline fixed at RTL freeze: die 594.810 x 135.540 um, core 590.490 x 131.220 um
-[[goal]]
-figure = "die_area_um2"
-max = 80620.6
-
 [[allow]]
 what = "constant_output"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
