@@ -234,8 +234,15 @@ module byte_packer (
   assign closing = extract_end & (full ? (left == 5'd0) : ~spill);
 
   // write when the flit spills over, when a held full flit meets more bytes,
-  // and at the message end
-  assign flit_write = extract_valid & flit_write_ready & (full | spill | extract_end);
+  // and at the message end. a flit filled exactly is written at once while the
+  // active record still has bytes, because it cannot then be the message's
+  // last. holding it would cost one cycle in five at 16 bytes per extract
+  logic filled;
+  logic follows;
+
+  assign filled = ~full & ({2'b00, left} == room);
+  assign follows = active & ~empty;
+  assign flit_write = extract_valid & flit_write_ready & (full | spill | extract_end | (filled & follows));
   assign place = extract_valid & ~full & (flit_write_ready | ~(spill | extract_end));
   assign consume = extract_valid & (full ? closing & flit_write : place & ~spill);
 
