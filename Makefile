@@ -235,3 +235,51 @@ signoff: gds xcheck scan-flush check-floorplan check-flow equiv-final
 
 # the test command
 ci: signoff-function xcheck check-floorplan signoff-early scan-flush check-flow equiv-final
+
+# hand-off views of a routed layout; each revision names its own database and
+# folder
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
+VIEWS_DIR ?= $(BUILD_DIR)/views/base
+VIEWS_IR ?= $(BUILD_DIR)/signoff/dtpack/ir
+
+# one session of the layout tool on that layout
+define views_session
+	$(LAYOUT) run NUM_CORES=4 LOG_DIR=$(VIEWS_DIR)/work RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) $(3) > /dev/null || { tail -5 $(VIEWS_DIR)/work/$(2).log; exit 1; }
+endef
+
+.PHONY: views run-views
+
+views:
+	@start=$$(date +%s); $(MAKE) --no-print-directory run-views; status=$$?; \
+	echo "views: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+
+# The timing models are written one corner to a session, because with both
+# corners loaded the fast model takes the slow corner's minimum periods. Their
+# constraints leave out the input drivers, so that no driver outside the block
+# is counted into the arcs.
+run-views:
+	@test -f $(VIEWS_ODB) -a -f $(VIEWS_GDS) || { echo "views: no layout $(VIEWS_ODB) with its GDS"; exit 1; }
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/reports $(VIEWS_DIR)/work
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/dtpack.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/work/model.sdc
+	! grep -q set_driving_cell $(VIEWS_DIR)/work/model.sdc
+	$(call views_session,views_abstract,abstract,VIEWS_CORNER=slow)
+	for corner in slow fast; do \
+	  $(call views_session,views,model_$$corner,VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_DIR)/work/model.sdc); \
+	done
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call views_session,views_timing,$${mode}_$$corner,VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc); \
+	  done; \
+	done
+	@grep -h 'worst slack' $(VIEWS_DIR)/reports/*.rpt
+	@if [ -d $(VIEWS_IR) ]; then cp -rp $(VIEWS_IR) $(VIEWS_DIR)/reports/ir; \
+	else echo "views: no drop report in $(VIEWS_IR), which only sign-off's whole run writes"; fi
+	@$(VIEW) run NUM_CORES=4 LOG_DIR=$(VIEWS_DIR)/work RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=check \
+	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_IR=$(VIEWS_IR) > /dev/null; status=$$?; \
+	grep -E '^(VIEWS|layout:|netlist:|dtpack)' $(VIEWS_DIR)/work/check.log; [ $$status -eq 0 ]

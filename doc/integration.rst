@@ -97,11 +97,56 @@ The host DMA unit must:
   64-byte aligned line address and a 3-bit tag (the engine index);
 * return exactly one 64-byte line for each request, in request order for each
   tag, with any interleaving between tags;
-* return each line within 400 ``clk`` cycles of the acceptance of its request.
+* raise ``host_rsp_valid`` for each line within 237 ``clk`` cycles of the
+  acceptance of its request.
 
 ``host_rsp_ready`` is high whenever the block is out of reset, because every
 request has a landing slot reserved. A later response does not break the
-function but lowers the throughput below the specification's goal.
+function but lowers the throughput below the specification's goal. The
+table gives the rate of one engine against the host latency, measured by
+the testbench's pack16 run (``+test=pack16`` with ``+latency`` and
+``+block``) on three engines with ``m_axis_tready`` held high. Each engine
+packs 4 KB messages of contiguous blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host latency (cycles)
+     - 8-byte blocks (bytes per engine per cycle)
+     - 16-byte blocks (bytes per engine per cycle)
+   * - 100
+     - 7.98
+     - 15.94
+   * - 200
+     - 7.98
+     - 15.94
+   * - 237
+     - 7.98
+     - 15.94
+   * - 256
+     - 7.98
+     - 15.00
+   * - 300
+     - 7.98
+     - 12.92
+   * - 400
+     - 7.98
+     - 9.82
+   * - 480
+     - 7.98
+     - 8.24
+   * - 520
+     - 7.57
+     - 7.63
+   * - 1 to 237, at random (``+latency_min=1``, seeds 1 to 3)
+     - 7.98 to 8.03
+     - 15.02 to 15.06
+
+The rates in the other rows hold when the latency is steady. Responses for one
+tag that arrive back to back take the landing array away from the packer's
+reads, and 16-byte blocks then lose about 6% of their rate, as the last row
+shows. A host DMA unit that returns the lines of one tag at about the pace of
+their requests keeps 16-byte blocks at one block per cycle.
 
 Packetizer
 ----------
@@ -122,3 +167,91 @@ address and last word index. It must not rewrite a program while a descriptor
 that uses it is queued or running; a rewrite takes effect for the descriptors
 dispatched after it. Completions may arrive in any order and carry the message
 identifier.
+
+Hand-off views
+--------------
+
+The views of a revision are written from its final routed database and GDS by
+``make views``. The base revision's go to ``build/views/base``. Another
+revision names its own database, output folder and sign-off run
+(``VIEWS_ODB``, ``VIEWS_DIR`` and ``VIEWS_IR``), and the ECO revision's views
+go to ``build/views/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use
+   * - ``dtpack.gds``
+     - the merged layout that sign-off judged
+     - the chip's GDS merge
+   * - ``dtpack.lef``
+     - outline, pins, and an obstruction over the whole outline on every
+       layer from M1 to M9
+     - floorplan and routing of the top
+   * - ``dtpack_ss.lib``, ``dtpack_ff.lib``
+     - timing models of the functional mode at the slow and fast corners
+     - synthesis and timing of the top
+   * - ``dtpack.v``
+     - flat netlist without taps, decaps, fill and supply connections
+     - flat timing and gate-level simulation of the top
+   * - ``dtpack_ss.spef``, ``dtpack_ff.spef``
+     - extracted wires of every net that joins two pins or more
+     - flat timing with ``dtpack.v``
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - the committed constraints of the two modes
+     - timing of the block on its own
+   * - ``reports/MODE_CORNER.rpt``
+     - setup and hold of each mode at each corner, with the constraints as
+       read beside it (``.sdc``)
+     - the block's timing at hand-off
+   * - ``reports/ir/``
+     - static drop on VDD and VSS from the sign-off run
+     - the block's supply drop at hand-off
+
+Signal pins lie on M4 to M7 along the edges given under Pin order. VDD and
+VSS are the M9 straps of the block's grid, 1.6 um wide at a 10.8 um pitch,
+and the top's grid must land on them, since the block's obstruction leaves no
+room for top-level wires over the outline.
+
+Each timing model is written in a session that holds only its own corner's
+libraries. With both corners loaded in one session, the fast model was seen to
+carry the slow corner's minimum clock periods. The models are written from the
+functional constraints with the ``set_driving_cell`` lines removed, so that no
+driver outside the block is counted into the arcs. With the present layout
+tool a model written with the drivers came out the same. Setup, hold and
+clock-to-output are given at the clock pins and include the block's clock
+tree. ``scan_en`` is held low in functional mode, so the models have no check
+on it, and ``host_req_addr[5:0]``, which are always zero, have no arc. Scan
+shift is timed in the block's own reports only.
+
+The wires are extracted in each corner's session. ASAP7 has one set of
+extraction rules, so the two SPEF files hold the same wires and differ only in
+rounding.
+
+The timing reports read the committed constraints as sign-off reads them, in
+one session for each mode and corner, with clocks propagated and the wires
+read again after the constraints. Both constraint files source sign-off's
+SDC procedures, which place each port budget at the mean clock arrival of the
+port registers (see Clocking). The constraints written beside each report give
+that arrival as a reference pin, so they can be read without those
+procedures.
+
+The drop report is copied from the sign-off run's own output
+(``build/signoff/dtpack/ir`` for the base revision). The target fails if it is
+missing or older than the database.
+
+After writing, the target checks the views with OpenROAD and fails on any
+finding:
+
+* every file is present and not empty
+* the GDS holds the structure ``dtpack``
+* the netlist has the layout's signal ports and cells
+* each SPEF has every net of the layout that joins two pins or more
+* each model loads at its corner, with every port, the supply pins VDD and
+  VSS, ``clk`` and ``axil_clk`` marked as clocks, and a setup and a hold check
+  at every other input that the functional constraints do not hold constant
+* the LEF has every port with its shapes, and VDD and VSS as power and ground
+* the copied constraints equal the committed files
+* every timing report holds setup and hold paths
