@@ -233,6 +233,22 @@ signoff-early: place
 signoff: gds xcheck scan-flush check-floorplan check-flow equiv-final
 	signoff run signoff/dtpack.toml -j 4 --out $(BUILD_DIR)/signoff/dtpack
 
+# hold buffers by the class of their ends, and clock insertion and skew at
+# both corners, on the final database
+.PHONY: hold-classes clock-trees
+
+hold-classes: final
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+	  HOLD_STAGE=final HOLD_ODB=6_final.odb HOLD_SDC=6_final.sdc > /dev/null
+	@grep -E '^(HOLD|SLACK|CHANNEL)' $(FLOW)/logs/asap7/dtpack/base/hold_classes.log
+
+clock-trees: final
+	for corner in slow fast; do \
+	  $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_trees.tcl RUN_LOG_NAME_STEM=clock_trees_$$corner \
+	    CLOCK_CORNER=$$corner > /dev/null || exit 1; \
+	done
+	@grep -h '^\(CLOCK\|REGISTERS\|SRAMS\) ' $(FLOW)/logs/asap7/dtpack/base/clock_trees_*.log
+
 # the test command
 ci: signoff-function xcheck check-floorplan signoff-early scan-flush check-flow equiv-final
 

@@ -13,3 +13,10 @@ set_global_routing_layer_adjustment M4-M7 0.05
 set ::loop_nets [loop_nets]
 set_dont_touch $::loop_nets
 loop_margin set
+
+# The repair on global routes mends the ends that miss hold and no more.
+# With a margin of zero or above it also padded every end that met the
+# margin narrowly: 4,677 buffers for 103 failing ends, all but 161 of them
+# surplus on the extracted wires (run r05). The clock-tree stage keeps
+# HOLD_SLACK_MARGIN.
+set ::env(HOLD_SLACK_MARGIN) -0.1

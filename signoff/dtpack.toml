@@ -51,6 +51,14 @@ command = "make run-check-floorplan"
 needs = ["build/flow/placed.def", "build/flow/reports/asap7/dtpack/base/scan_chains.txt"]
 says = "mirrored towards its channel"
 
+# the project's floorplan check, seen to fail on an outline too short for the engine columns
+[[fault]]
+name = "short_outline"
+build = "python3 tests/faults/short_outline.py build/flow/placed.def"
+command = "make run-check-floorplan"
+needs = ["build/flow/placed.def", "build/flow/reports/asap7/dtpack/base/scan_chains.txt"]
+says = "core height"
+
 [[allow]]
 what = "constant_output"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
