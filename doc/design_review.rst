@@ -39,7 +39,8 @@ the records in ``runs/``.
        cycle.
      - serious
      - A record describes a run of blocks in one line; the host DMA unit
-       answers within 400 cycles.
+       answers within 237 cycles (the landing slots' limit for 16-byte
+       blocks, see S5).
      - ``workload`` at 400 cycles meets the goal; ``review`` runs at 800
        cycles without deadlock
    * - R4
@@ -80,7 +81,10 @@ the records in ``runs/``.
      - SRAM clock pins are taken one tree stage ahead; channels are sized
        for one hold buffer per input.
      - run r03: SRAM clocks two stages ahead; 12,416 hold buffers in all
-       after routing; the density of each channel was not reported
+       after routing. Run r05: hold buffers counted by the class of their
+       ends (2,157 on SRAM inputs) and the density of every channel
+       reported (39% to 59% in the pair channels); the global-route repair
+       now mends failing ends only, 9,359 buffers in a trial
    * - R9
      - At four engines the core is shorter than an engine column's stack of
        SRAMs.
@@ -89,8 +93,8 @@ the records in ``runs/``.
        and fails when the core is shorter than the column it needs (150 um
        stacked, 121.6 um with the cache beside the landing pair); below six
        engines the cache moves beside a pair.
-     - run r03 at three engines passes with a 131.22 um core; a run on a
-       netlist that must fail was not made
+     - run r03 at three engines passes with a 131.22 um core; the fault
+       ``short_outline`` (a core 121.50 um tall) fails the floorplan check
    * - R10
      - The loop budget added up to more than the period.
      - serious
@@ -174,9 +178,13 @@ the records in ``runs/``.
      - At 400 cycles of host latency, 16-byte blocks run at 0.64 block per
        cycle.
      - serious
-     - The figure is corrected in the specification; one block per cycle for
-       16-byte blocks needs a latency of about 256 cycles less the block's
-       own stages. The host contract stays at 400 cycles, which meets the
-       goal for dense 8-byte data, so 16-byte blocks at that latency remain
-       below one block per cycle (listed as open).
-     - ``pack16`` at 200 cycles
+     - The packer held every exactly filled flit a cycle, which cost one
+       cycle in five at 16 bytes a cycle (12.84 bytes per engine per cycle
+       at 200 cycles); it now writes such a flit at once while its record
+       has bytes. One block per cycle for 16-byte blocks needs every line
+       back within 63 line times less 15 cycles of stages, so the host
+       contract is 237 cycles (489 for 8-byte blocks). With latencies
+       spread from 1 to 237 cycles, 16-byte blocks reach about 94% (listed
+       weakness).
+     - ``pack16`` at 237 cycles, which fails below 99% of one block per
+       cycle: 15.94 bytes per engine per cycle

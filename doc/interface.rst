@@ -267,7 +267,7 @@ Host requests
 Requests of one engine come in the order given by the coalescer rule of the
 specification. Requests of different engines are interleaved round robin.
 Responses must come back in request order for each tag, one 64-byte line
-each, within 400 cycles of the request's acceptance; ``host_rsp_ready`` is
+each, within 237 cycles of the request's acceptance; ``host_rsp_ready`` is
 high whenever the block is out of reset, because every request has a landing
 slot reserved. Addresses wrap modulo 2^48, so a block that starts at
 2^48 - 8 and is 16 bytes long requests the last line and then line 0.
