@@ -346,9 +346,11 @@ the single-port array.
 
 The packer extracts up to 16 bytes per cycle: several blocks of a record at
 once when they are contiguous (spacing equal to length), otherwise one block.
-The bytes are appended to a 64-byte flit register. A full flit is held until
-the next byte or the message end arrives, so that the last flit of every
-message, full or partial, is marked. At the message end the held flit is
+The bytes are appended to a 64-byte flit register. A flit that an extract
+fills exactly is written at once while the active record still has bytes,
+since it cannot be the message's last. Any other full flit is held until the
+next byte or the message end arrives, so that the last flit of every message,
+full or partial, is marked. At the message end the held flit is
 written as the last one; a message that packed no byte writes an empty
 marker instead.
 
@@ -390,25 +392,215 @@ entries.
 Host latency and throughput
 ---------------------------
 
-The host DMA unit must return every response within 400 cycles of its
-request. Each engine has 64 landing slots.
+The host DMA unit must raise ``host_rsp_valid`` for every line within 237
+cycles of the acceptance of its request. The limit comes from the 64 landing
+slots of an engine. A slot is taken when the coalescer requests a line and is
+given back when the packer steps past that line, so it is held for the host
+latency *L*, the line's own stages in the block and the *T* cycles for which
+the packer uses the line.
 
-* Dense 8-byte elements at an 8-byte stride use every byte of each line. One
-  line lasts eight cycles, so 64 slots cover 512 cycles and an engine keeps
-  one block per cycle at 400 cycles of latency. Six engines pack 48 bytes per
-  cycle, and the goal is 99% of 8 bytes per engine per cycle.
-* Contiguous 16-byte blocks use a line every four cycles, so 64 slots cover
-  256 cycles. At 400 cycles of latency one engine averages at most 256 blocks
-  per 400 cycles (0.64 block per cycle); full rate needs a latency of no more
-  than about 256 cycles less the block's own request and response stages.
-  Six such engines are limited by the host bus (one line per cycle) first.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of a line
+     - Cycles
+   * - coalescer request to the request handshake (engine output, host port
+       arrival register, request FIFO, port register)
+     - 4
+   * - wait behind the other engines at the host request port, at most
+       ``NUM_ENGINES`` - 1
+     - 2
+   * - request handshake to ``host_rsp_valid``
+     - *L*
+   * - response handshake, response register and the column stages to the
+       landing write, farthest column
+     - 4
+   * - landing read, read data, next-line register
+     - 3
+   * - in use by the packer
+     - *T*
+   * - slot release and slot count
+     - 2
+
+The counts are those of three engines, where the farthest column is two stages
+from the spine. A slot is therefore held for *L* + 15 + *T* cycles, and 64
+slots keep one line every *T* cycles while *L* + 15 + *T* is no more than
+64 *T*, that is while *L* is at most 63 *T* - 15.
+
+* Contiguous 16-byte blocks use a line every four cycles, which allows
+  63 x 4 - 15 = 237 cycles. This sets the contract. At the contracted latency
+  they must reach 99% of 16 bytes per engine per cycle. Six such engines would
+  need 1.5 lines per cycle and are limited by the host bus (one line per
+  cycle) first.
+* Dense 8-byte elements at an 8-byte stride use every byte of each line and a
+  line every eight cycles, which allows 489 cycles. Six engines pack 48 bytes
+  per cycle, and the goal is 99% of 8 bytes per engine per cycle.
 * One block per line needs a write and a read per line in the single-port
   landing array, so a lone engine runs at no more than one block every two
-  cycles, and at 400 cycles of latency at 64 / 400 = 0.16 block per cycle.
+  cycles, and at the contracted latency at about 64 / (237 + 17) = 0.25 block
+  per cycle.
 
-The packer extracts up to 16 bytes per cycle against the 8 that dense data
-needs, which leaves half its rate for the cycles lost to response writes and
-flit reads.
+The packer extracts up to 16 bytes per cycle. Dense 8-byte data needs half of
+that, which leaves the rest for the cycles lost to response writes and flit
+reads. Contiguous 16-byte blocks need all of it. A flit that an extract fills
+exactly is therefore written in the same cycle while the active record still
+has bytes, and the next line is read while the current one is in use.
+The response write still wins over that read, so responses of one engine that
+arrive back to back delay its reads, and at 16 bytes per cycle the packer
+cannot make up the lost cycles. The full rate for 16-byte blocks therefore
+also needs the responses of an engine to come back at about the pace of its
+requests, as they do at a steady latency.
+
+Cycle timing
+------------
+
+Every output is defined in every cycle. This section fixes the pipeline depths
+and orders that the sections above leave open, and the reference model
+(``model/dtpack_model.sv``) implements them. A count of registers is the
+number of ``clk`` edges that a value crosses on the path.
+
+Paths
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+   * - ``desc_valid`` handshake to the head of an empty descriptor queue
+     - 2 (edge register, head); 2 more through the SRAM ring
+   * - head to ``disp_valid``
+     - 2 (evaluation, launch)
+   * - ``disp_valid`` to the staging register of engine *e*
+     - *e* + 2 (one bus stage per column, staging)
+   * - staged descriptor that needs a copy to the copy request at the store
+     - 2, and the copy starts at the next edge
+   * - copy read granted to the cache write of engine *e*
+     - *e* + 4 (read address, read data, bus stages, copy register)
+   * - start to the first word executed
+     - 1 (word 0 is read in the start cycle)
+   * - word executed to the block at the head of the block FIFO
+     - 2 (block register, FIFO)
+   * - coalescer request to ``host_req_valid``
+     - 3 (request register, host port arrival, request FIFO), then the port
+       register
+   * - request taken from an engine's FIFO to the credit at its coalescer
+     - 2 (credit register, column pulse stage)
+   * - ``host_rsp_valid`` handshake to the landing write
+     - 2 for the two columns beside the spine, one more per further column
+   * - landing read issued to the line in the packer's next-line register
+     - 2
+   * - extract to the bytes in the flit register
+     - 2 (extract stage, placement)
+   * - flit write decided to the flit in the output array
+     - 2 (array request, array write)
+   * - output read issued to the flit in the head register
+     - 3, with ``flit_ready`` to the flit port 1 after the read
+   * - grant to the flit at the spine FIFO
+     - 3 + the columns crossed to the spine (4 for engines 1 and 2, 5 for
+       engine 0, at three engines)
+   * - flit arriving at the spine FIFO to ``m_axis_tvalid``
+     - 2 (FIFO, port register)
+   * - ``m_axis`` acceptance of a last flit to ``cpl_valid``
+     - 3 (acceptance seen, completion register, completion output register)
+   * - empty marker leaving the spine FIFO to ``cpl_valid``
+     - 2
+
+Each of these holds when nothing ahead of the value is waiting. The block FIFO
+holds four blocks, and the sequencer stops while four are reserved: every word
+executed reserves an entry until its block register shows that it emitted
+nothing. The host port holds four requests of each engine and two in its output
+stage, and each engine has four request credits. The output buffer reads a
+flit only while fewer than two of its read flits are still waiting for a grant.
+
+Arbitration and conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rule
+   * - dispatch, copy reads, host requests, flit grants
+     - round robin, the first requester after the last one chosen, starting at
+       engine 0 after ``rst_n``
+   * - dispatch
+     - a tag clear in the launch cycle or the cycle before cancels the launch,
+       and the head is evaluated again
+   * - microcode store
+     - the register file's access first, then one copy read
+   * - flit grants
+     - an engine is eligible while it has a read flit not yet granted, its
+       arrival cycle at the spine is free, and fewer than eight granted flits
+       have not left the spine FIFO
+   * - completion queue
+     - the flit port first, then the dispatcher, one completion per cycle
+   * - last flit at the spine
+     - leaves the FIFO only while the completion queue reports space; an empty
+       marker also waits while an accepted last flit posts its completion
+   * - landing array
+     - the response write first, the packer's read waits
+   * - output array
+     - the packer's write first, the flit read waits
+
+The completion queue reports space from a register, while its level plus the
+completion posted in that cycle is at most 248. ``desc_ready`` is registered
+and is high while the queue level, the descriptor in the edge register and a
+descriptor that may be taken in the current cycle fit in 256 entries.
+
+AXI4-Lite timing
+~~~~~~~~~~~~~~~~
+
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high while the
+port is open, ``rst_n`` is high and the channel's holding register is empty.
+An accepted access is passed to the ``clk`` side at the next ``axil_clk`` edge
+at which no access is out and no response is held. The ``clk`` side takes it
+at the next ``clk`` edge and decodes it in the following cycle. A register
+access is answered at the end of that cycle, and a store access three cycles
+later. The answer loads
+``s_axil_bvalid`` or ``s_axil_rvalid`` at the next ``axil_clk`` edge, and the
+next access is passed on only after that response has been taken.
+
+The response registers load whenever their channel is free. While no response
+is presented, ``s_axil_bresp`` and ``s_axil_rresp`` read SLVERR and
+``s_axil_rdata`` reads 0.
+
+Reset and idle values
+~~~~~~~~~~~~~~~~~~~~~
+
+``desc_ready``, ``host_rsp_ready`` and the valid outputs fall at the first
+edge that samples ``rst_n`` low. The rest of the ``clk`` domain clears at the
+edge after it, because ``rst_n`` is registered once. While its valid is low, a
+payload output holds the last value loaded into its port register. A port
+register loads whenever it is free and a value is waiting, so after a reset it
+can hold a value that was never presented. The reset clears ``m_axis_tkeep``,
+``m_axis_tlast``, ``m_axis_tid`` and ``m_axis_tuser`` but not
+``m_axis_tdata``. The bytes of a partial last flit above ``m_axis_tkeep`` are
+those that the engine's flit register held from its previous flit.
+
+Reference model and bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model is stepped at every ``clk`` edge with the inputs that the edge
+samples, and gives every output for the next cycle. It takes the engine count
+from ``CONFIG``, which the bench reads after reset and before any descriptor.
+The bench compares every output port in every cycle of every run, from the
+cycle after both resets have acted. A difference fails the run and names the
+port, the cycle and both values.
+
+A payload bit is compared once a reset or a transfer has defined it. Bits not
+yet defined are those of a port register before its first load, the bytes of
+``m_axis_tdata`` that no flit has written into the engine's flit register, the
+AXI4-Lite response registers before the second ``axil_clk`` edge of
+``axil_rst_n``, and a store read of a word that was never written.
+
+The bench keeps a byte check that does not depend on the cycle model. The
+datatype's type map and a word-by-word interpreter of its program give the
+bytes of each message, its host requests in order and its completion.
+
+The model clocks each loop level only while the level can change, as the
+design does. The clock gates of whole engines and of the register file are
+not modelled, because no register behind them changes while they are closed.
 
 Clock gating and scan
 ---------------------

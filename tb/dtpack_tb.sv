@@ -443,6 +443,74 @@ module dtpack_tb;
     end
   endfunction
 
+  // every output against the cycle model, then the model steps over the edge.
+  // axil_clk rises with every odd clk edge
+
+  BlockModel model = new();
+  longint model_edges = 0;
+
+  function automatic void expect_port(string port, logic [511:0] actual, bit [511:0] expected, bit [511:0] known);
+    if ((((actual ^ expected) & known) !== '0))
+      fail($sformatf("cycle check: %s is %0h, the model expects %0h", port, actual & known, expected & known));
+  endfunction
+
+  function automatic void step_model();
+    pins_out_t o = model.outputs();
+    pins_in_t in;
+    bit [511:0] tdata_known;
+    for (int k = 0; k < 64; k++) tdata_known[8*k +: 8] = {8{o.tdata_known[k]}};
+    model_edges++;
+    if (model.core_known) begin
+      expect_port("host_req_valid", host_req_valid, o.host_req_valid, 1);
+      expect_port("host_req_addr", host_req_addr, o.host_req_addr, {512{o.request_known}});
+      expect_port("host_req_tag", host_req_tag, o.host_req_tag, {512{o.request_known}});
+      expect_port("host_rsp_ready", host_rsp_ready, o.host_rsp_ready, 1);
+      expect_port("m_axis_tvalid", m_axis_tvalid, o.m_axis_tvalid, 1);
+      expect_port("m_axis_tdata", m_axis_tdata, o.m_axis_tdata, tdata_known);
+      expect_port("m_axis_tkeep", m_axis_tkeep, o.m_axis_tkeep, {512{o.flit_known}});
+      expect_port("m_axis_tlast", m_axis_tlast, o.m_axis_tlast, {512{o.flit_known}});
+      expect_port("m_axis_tid", m_axis_tid, o.m_axis_tid, {512{o.flit_known}});
+      expect_port("m_axis_tuser", m_axis_tuser, o.m_axis_tuser, {512{o.flit_known}});
+      expect_port("desc_ready", desc_ready, o.desc_ready, 1);
+      expect_port("cpl_valid", cpl_valid, o.cpl_valid, 1);
+      expect_port("cpl_data", cpl_data, o.cpl_data, {512{o.cpl_known}});
+    end
+    if (model.core_known && model.axil_known) begin
+      expect_port("s_axil_awready", s_axil_awready, o.awready, 1);
+      expect_port("s_axil_wready", s_axil_wready, o.wready, 1);
+      expect_port("s_axil_bvalid", s_axil_bvalid, o.bvalid, 1);
+      expect_port("s_axil_bresp", s_axil_bresp, o.bresp, {512{o.bresp_known}});
+      expect_port("s_axil_arready", s_axil_arready, o.arready, 1);
+      expect_port("s_axil_rvalid", s_axil_rvalid, o.rvalid, 1);
+      expect_port("s_axil_rresp", s_axil_rresp, o.rresp, {512{o.rresp_known}});
+      expect_port("s_axil_rdata", s_axil_rdata, o.rdata, {512{o.rdata_known}});
+    end
+    // scan_out is not compared: the RTL ties it low, and once the chains
+    // are stitched it carries each chain's last flop in functional mode too
+
+    in.rst_n = rst_n;
+    in.axil_rst_n = axil_rst_n;
+    in.axil_edge = model_edges % 2 == 1;
+    in.host_req_ready = host_req_ready;
+    in.host_rsp_valid = host_rsp_valid;
+    in.host_rsp_data = host_rsp_data;
+    in.host_rsp_tag = host_rsp_tag;
+    in.m_axis_tready = m_axis_tready;
+    in.desc_valid = desc_valid;
+    in.desc_data = desc_data;
+    in.cpl_ready = cpl_ready;
+    in.awvalid = s_axil_awvalid;
+    in.awaddr = s_axil_awaddr;
+    in.wvalid = s_axil_wvalid;
+    in.wdata = s_axil_wdata;
+    in.wstrb = s_axil_wstrb;
+    in.bready = s_axil_bready;
+    in.arvalid = s_axil_arvalid;
+    in.araddr = s_axil_araddr;
+    in.rready = s_axil_rready;
+    model.clock(in);
+  endfunction
+
   // a core reset drops the messages in flight and the host's reads
 
   function automatic void core_reset_seen();
@@ -549,6 +617,7 @@ module dtpack_tb;
   always @(posedge clk) begin : core_side
     bit core_up;
     cycle = cycle + 1;
+    step_model();
     core_up = rst_n;
     if (!core_up && !core_low_previous) core_reset_seen();
     check_core_outputs();
@@ -821,6 +890,7 @@ module dtpack_tb;
     engines = int'(data[3:0]);
     if (data[31:4] != 0 || engines < 3 || engines > 8) fail($sformatf("CONFIG reads %h, not 3 to 8 engines", data));
     registers.engines = engines;
+    model.set_engines(engines);
   endfunction
 
   task automatic check_idle();
@@ -1652,27 +1722,60 @@ module dtpack_tb;
     $display("review: %0d messages of %0d flit(s) each, at least %0d on every engine", sent.size(), flits, least);
   endtask
 
-  // contiguous 16-byte blocks on every engine at 200 cycles of host latency
+  // contiguous 16-byte blocks on every engine at the contracted host latency.
+  // +latency, +latency_min and +block give the other rows of the latency table
   task automatic test_pack16();
-    Datatype dense = TypeFactory::dense("dense16", 16, 16);
+    int latency = 237;
+    int earliest;
+    int block = 16;
     int per_engine = 4;
-    int elements = 256;
+    int elements;
     longint total, start;
-    real rate;
+    real rate, engine_rate;
+    Datatype dense;
+    Datatype ending = new("crossing_end", 64);
+    int lags[2];
+    void'($value$plusargs("latency=%d", latency));
+    if (!$value$plusargs("latency_min=%d", earliest)) earliest = latency;
+    void'($value$plusargs("block=%d", block));
+    if (block < 1 || block > 16) fail($sformatf("bench: block of %0d bytes", block));
+    dense = TypeFactory::dense($sformatf("dense%0d", block), block, block);
+    elements = 4096 / block;
     write_program(dense, 0);
-    set_latency(200, 200);
+    set_latency(earliest, latency);
     set_enable(1);
-    total = longint'(engines) * per_engine * elements * 16;
+    total = longint'(engines) * per_engine * elements * block;
     start_measure(total, 8);
     start = cycle;
     for (int i = 0; i < engines * per_engine; i++) begin
-      void'(send(dense, 48'h2000_0000 + 48'(i) * 48'h1_0000, elements, "dense16"));
+      void'(send(dense, 48'h2000_0000 + 48'(i) * 48'h1_0000, elements, dense.name));
     end
     wait_quiet();
     rate = measured_rate();
-    $display("pack16: %.3f bytes per engine per cycle", rate / engines);
+    engine_rate = rate / engines;
+    $display("pack16: %0d-byte blocks at %0d to %0d cycles of host latency, %.3f bytes per engine per cycle", block,
+             earliest, latency, engine_rate);
     $display("FIGURE pack16_bytes_per_cycle %.4f", rate);
     $display("FIGURE cycles %0d", cycle - start);
+    if (engine_rate < 0.99 * block)
+      fail($sformatf("%0d-byte blocks packed at %.3f bytes per engine per cycle, under one block per cycle", block,
+                     engine_rate));
+
+    // messages that end on a flit boundary with a crossing block, then a final
+    // word without a block. the full flit must wait for the end record. at a
+    // latency of one cycle the flit fills before that record arrives, and at
+    // the contracted latency the record is already waiting
+    ending.body.push_back(TypeNode::block(16, 56));
+    for (int k = 0; k < 40; k++) ending.body.push_back(TypeNode::none(0));
+    ending.compile();
+    write_program(ending, 16);
+    lags = '{1, latency};
+    foreach (lags[pass]) begin
+      set_latency(lags[pass], lags[pass]);
+      for (int i = 0; i < 3 * engines; i++)
+        void'(send(ending, 48'h3000_0000 + 48'(i) * 48'h1_0000, 4 * (1 + i % 3), "crossing end"));
+      wait_quiet();
+    end
   endtask
 
   // sequence
