@@ -299,3 +299,87 @@ run-views:
 	@$(VIEW) run NUM_CORES=4 LOG_DIR=$(VIEWS_DIR)/work RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=check \
 	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_IR=$(VIEWS_IR) > /dev/null; status=$$?; \
 	grep -E '^(VIEWS|layout:|netlist:|dtpack)' $(VIEWS_DIR)/work/check.log; [ $$status -eq 0 ]
+
+# ECO revision: copies of the RTL, the model and the bench with the patches of
+# eco/ applied, under the build folder, so that the base files still build the
+# base
+
+ECO_TOOLS ?= tools/eco.mk
+-include $(ECO_TOOLS)
+
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_RTL_DIR ?= $(ECO_DIR)/rtl
+ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
+ECO_INCLUDE = $(ECO_DIR)/tb
+ECO_BENCH_SOURCES = $(ECO_RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv \
+  $(ECO_DIR)/model/dtpack_model.sv $(ECO_DIR)/tb/dtpack_tb_pkg.sv $(ECO_DIR)/tb/dtpack_tb.sv
+ECO_TESTS = eco_strobe eco_level eco_nested eco_reentry eco_close_outer eco_inner_stale eco_only_loop eco_level0 \
+  eco_count_bits eco_blocks eco_toggle eco_axil_reset eco_core_reset
+ECO_LOG_DIR ?= $(ECO_DIR)/bench
+ECO_BENCH_ARGS ?= --base $(addprefix +test=,$(ECO_TESTS))
+
+.PHONY: eco-rtl eco-sources eco-bench eco-mutants eco-xcheck eco-synth eco-equiv-off run-eco-bench run-eco-synth
+
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -d $(ECO_DIR) -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+
+eco-sources: eco-rtl
+	rm -rf $(ECO_DIR)/model $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/model $(ECO_DIR)/tb
+	cp model/dtpack_model.sv $(ECO_DIR)/model
+	cp tb/dtpack_tb.sv tb/dtpack_tb_pkg.sv eco/eco_tests.svh $(ECO_DIR)/tb
+	patch -d $(ECO_DIR) -p1 -s --no-backup-if-mismatch < eco/model.patch
+	patch -d $(ECO_DIR) -p1 -s --no-backup-if-mismatch < eco/tb.patch
+
+# every ECO run, then every base run with the bit clear
+eco-bench: eco-sources
+	$(MAKE) --no-print-directory run-eco-bench
+
+run-eco-bench:
+	@test -n "$(ECO_SIM)" || { echo "eco: no simulator command in $(ECO_TOOLS)"; exit 1; }
+	@python3 eco/bench.py --command '$(ECO_SIM)' --logs $(ECO_LOG_DIR) $(ECO_BENCH_ARGS)
+
+# each mutant of the ECO logic must fail some run
+eco-mutants: eco-sources
+	@for mutant in $(sort $(wildcard eco/mutants/*.patch)); do \
+	  name=$$(basename $$mutant .patch); \
+	  rm -rf $(ECO_DIR)/mutants/$$name && mkdir -p $(ECO_DIR)/mutants/$$name; \
+	  cp -r $(ECO_DIR)/rtl $(ECO_DIR)/mutants/$$name/rtl; \
+	  patch -d $(ECO_DIR)/mutants/$$name -p1 -s --no-backup-if-mismatch < $$mutant || exit 1; \
+	  echo "$$name: $$(head -1 $$mutant | sed 's/^# //')"; \
+	  $(MAKE) --no-print-directory run-eco-bench ECO_RTL_DIR=$(ECO_DIR)/mutants/$$name/rtl \
+	    ECO_LOG_DIR=$(ECO_DIR)/mutants/$$name/bench ECO_BENCH_ARGS="--mutant $(ECO_BENCH_ARGS)" || exit 1; \
+	done
+
+# four-state reset check of the patched RTL, whose two copies of the bit have
+# no reset
+eco-xcheck: eco-rtl
+	$(MAKE) --no-print-directory run-xcheck BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the patched RTL through the base's synthesis script, with the hints for the
+# equivalence checker
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory run-eco-synth EQUIV_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+run-eco-synth:
+	mkdir -p $(EQUIV_DIR)
+	$(EQUIV_SYNTHESIZE) > $(EQUIV_DIR)/synth.log 2>&1
+
+# The patched RTL with the bit unused against the base: skip and the read of
+# bit 1 are cut to 0, and both RTL are proved equal to the netlist of the cut
+# copy. Holding the write data at 0 instead would also fix bit 1 of every
+# microcode half-word.
+ECO_CUT_FILES = $(addprefix $(ECO_DIR)/cut/rtl/,$(notdir $(RTL_FILES)))
+
+eco-equiv-off: eco-rtl
+	rm -rf $(ECO_DIR)/cut
+	mkdir -p $(ECO_DIR)/cut
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/cut/rtl
+	patch -d $(ECO_DIR)/cut -p1 -s --no-backup-if-mismatch < eco/cut.patch
+	$(MAKE) --no-print-directory run-equiv EQUIV_DIR=$(ECO_DIR)/equiv_cut RTL_FILES="$(ECO_CUT_FILES)" \
+	  NETLIST=$(ECO_DIR)/equiv_cut/syn/dtpack.v
+	rm -rf $(ECO_DIR)/cut_netlist.v && cp $(ECO_DIR)/equiv_cut/syn/dtpack.v $(ECO_DIR)/cut_netlist.v
+	$(MAKE) --no-print-directory run-equiv EQUIV_DIR=$(ECO_DIR)/equiv_base NETLIST=$(ECO_DIR)/cut_netlist.v

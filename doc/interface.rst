@@ -352,6 +352,18 @@ the first ``axil_clk`` cycle after ``axil_rst_n`` rises waits until the
 The ECO bit
 ~~~~~~~~~~~
 
-Each engine latches ``CONTROL.skip_zero`` when a descriptor is dispatched to
-it. Changing the bit while descriptors run affects only descriptors
-dispatched later.
+In the ECO revision ``CONTROL.skip_zero`` is written with ``enable``, under
+``s_axil_wstrb[0]``, and reads back in bit 1. ``rst_n`` clears it and
+``axil_rst_n`` leaves it. A write takes effect in the cycle after its decode
+on the ``clk`` side, as ``enable`` does. A descriptor takes the value that
+the bit holds in the cycle in which the dispatcher launches it to an engine,
+and keeps it while it waits in the engine's staging register and while it
+runs. The decode and launch cycles are given in the specification (sections
+*AXI4-Lite timing* and *Cycle timing*). Changing the bit therefore affects only
+descriptors launched later. Software finds the ECO revision by writing the
+bit and reading it back.
+
+Firmware that sets the bit must give every loop level that encloses a
+zero-count load a loop-back target at or before that load. Otherwise the
+level re-enters with its previous count and runs, as the specification's
+ECO section describes.

@@ -236,8 +236,11 @@ stated):
 * Vector of *b* doubles every *s* bytes (MPI_Type_vector with *n* = count):
   word 0 loads level 0's stride (*s* x 8) and target 1, word 1 loads level
   1's count (*b*), word 2 loads level 1's stride (8) and target 3, word 3 is
-  an 8-byte block on level 1 that closes levels 1 and 0, with level 0's
-  target being word 3. Level 1 re-enters at every loop-back of level 0.
+  an 8-byte block on level 1 that closes levels 1 and 0. Level 1 re-enters
+  at every loop-back of level 0 and is loaded again at word 1. With the ECO's
+  bit set and *b* = 0, level 0's target must be word 1 as given, because a
+  target of word 3 would re-enter level 1 with its previous count (see the
+  ECO section below).
 * A struct of an int32 at 0 and a double at 8, extent 16: word 0 loads level
   0's stride (16) and target 1, word 1 is a 4-byte block with ``disp`` 0, and
   word 2 is an 8-byte block with ``disp`` 8 that closes level 0.
@@ -247,18 +250,31 @@ ECO: skipping a loop whose count is zero
 
 The base revision reserves ``CONTROL.skip_zero`` (read as 0, writes ignored)
 and the ``skip_close`` and ``skip_next`` fields. The ECO revision makes the
-bit writable. Each engine latches it when a descriptor is dispatched to it,
-so a descriptor keeps one meaning throughout. With it set, a count load of
-zero does not load the level. The word acts as the loop's closing word with
-the loop exiting: the close mask is ``skip_close``, level ``level`` exits
-whatever its flag, the other levels in the mask decide as usual, and
-``skip_next`` is the next word when none survives. No block is emitted.
+bit writable. A descriptor takes the value that the bit holds in the cycle
+of its launch (see the interface), and keeps that meaning throughout.
 
-A level whose reload value is zero re-enters with a zero count when an outer
-level loops back past its count load, and the ECO cannot see that. A program
-that uses the ECO must therefore give every level that encloses a zero-count
-load a loop-back target at or before that load, so that the load runs again
-in every iteration. The microcode compiler enforces this.
+With the bit set, a count load of zero on a level *L* above 0 is skipped. It
+writes no count, reload or address, and emits no block. The word acts as the
+closing word of level *L*'s loop with that loop exiting, and only the levels
+outside *L* decide:
+
+#. *C* is ``skip_close`` with bits *L* to 7 cleared. The levels in *C* exit
+   or survive on their own flags, as in the exit decision above.
+#. If a level survives, it loops back and the levels inner to it re-enter,
+   level *L* included. Otherwise the next word is ``skip_next``, and the
+   program finishes if level 0 is in *C*.
+
+A count load of zero on level 0 is not skipped and runs once, as in the base
+revision. A descriptor with a count of zero never reaches an engine.
+
+Apart from that re-entry, a skipped level keeps its count, reload value and
+address. A block that addresses it after the skip reads the address that it
+held before. A loop-back of an outer level past its count load re-enters it
+with its previous reload value, and the level then runs, because only a
+count load is skipped. Firmware that sets the
+bit must therefore give every level that encloses a zero-count load a
+loop-back target at or before that load, so that the load runs again in
+every iteration. The hardware does not check this rule.
 
 Engine
 ------
