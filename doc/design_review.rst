@@ -188,3 +188,124 @@ the records in ``runs/``.
        weakness).
      - ``pack16`` at 237 cycles, which fails below 99% of one block per
        cycle: 15.94 bytes per engine per cycle
+
+ECO plan
+--------
+
+The plan of the ECO (skipping a zero-count loop) was read for failing cases
+by a reviewer who had no part in it, with the requirements and the
+specification. Each finding is answered in the plan; the table gives the
+case, its severity, the answer and what covers it. Rows that name the layout
+ECO are covered by its run record (run r07) and the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A series override at the cache pins adds about 138 ps to the loop and
+       leaves the finish and start ends of engine 0 near 0 ps.
+     - blocking
+     - The survivor-vector form: a zero detect beside the exit decision and
+       one select after the survivor logic, as the loop budget intended.
+     - layout ECO: slack at SS on the loop ends, ``skip_run`` and the
+       finish and start ends; ECO sign-off slack
+   * - E2
+     - The plan had no hold step: the crossing into ``u_csr.skip_zero``, the
+       long ``skip_staged`` wires and the new scan links need hold repair.
+     - blocking
+     - The layout ECO repairs hold on the new D and SI pins and the crossing,
+       with the loop nets kept free of hold buffers.
+     - ECO sign-off hold at FF and SS in both modes
+   * - E3
+     - Legalization and a default repair move, clone and remove cells, and
+       the 1% limit was taken from an older database.
+     - must test
+     - Base cells are fixed before legalization, repair is sizing only on
+       named paths, and the limit is counted on the database the ECO reads.
+     - the project's count of moved and resized cells, seen to fail once
+   * - E4
+     - Flops named ``eco_*`` match no register of the patched RTL.
+     - must test
+     - The seven flops keep their register names.
+     - equivalence of the ECO netlist with the patched RTL
+   * - E5
+     - The launch cycle of a descriptor against a CONTROL write was not
+       defined, so the bit's meaning could not be checked.
+     - must test
+     - The interface states that a descriptor takes the bit as it stands in
+       its launch cycle, a write taking effect in the cycle after its decode.
+     - ``eco_toggle``, checked cycle by cycle
+   * - E6
+     - A zero detect that ignores one count bit skips a count of 2^k.
+     - must test
+     - Runs of every single-bit count with the bit set.
+     - ``eco_count_bits``; mutants of the detect caught
+   * - E7
+     - Mutants of the override's pass-through half and kind term survive
+       without a skipped word whose own fields differ.
+     - must test
+     - Skipped words carry close and next fields of their own, a none word
+       with zero count bits runs above level 0, and blocks run with the bit
+       set.
+     - ``eco_level``, ``eco_blocks``
+   * - E8
+     - The mask of outer levels was tested for one level pair.
+     - must test
+     - Every skip level with stale inner flags, and every outer level both
+       surviving and exiting.
+     - ``eco_inner_stale``
+   * - E9
+     - The stripped program is no reference for a level-0 zero count or a
+       block after a skipped loop.
+     - note
+     - Those cases are compared with the model alone.
+     - ``eco_level0``, ``eco_nested``
+   * - E10
+     - Three new flops join one chain and two another, so chain lengths and
+       inversion parity change.
+     - note
+     - The ECO writes its own chain list.
+     - scan flush through every chain of the ECO netlist
+   * - E11
+     - A crossing leaf gains a sink.
+     - note
+     - The clk and axil_clk match is measured again.
+     - clock figures of the ECO layout at SS and FF
+   * - E12
+     - A net that means exactly "address is CONTROL" may not exist in the
+       netlist.
+     - note
+     - The patch reuses the register read case; the layout ECO finds the
+       decode by query or adds its compare.
+     - equivalence of the ECO netlist
+   * - E13
+     - With the bit held at 0 by a port, more than the bit is constrained.
+     - note
+     - ``skip`` and the read of bit 1 are cut to 0 and the cut copy is
+       proved equal to the base.
+     - ``make eco-equiv-off``
+   * - E14
+     - The reset runs as planned could not show a stale copy.
+     - note
+     - ``eco_core_reset`` resets with both copies set; ``eco_axil_reset``
+       expects 0x3 with ``enable`` set.
+     - ``eco_core_reset``, ``eco_axil_reset``
+   * - E15
+     - Functional ECOs in the router are untried here.
+     - note
+     - The layout ECO tries the router first and records the tool of each
+       step.
+     - run r07; sign-off routing and antenna checks
+   * - E16
+     - The specification's vector example breaks the S2 rule for a zero
+       block length.
+     - note
+     - S2 is a programming rule in the interface and the integration notes;
+       the example says that level 0's target must then be word 1.
+     - ``eco_reentry``
