@@ -211,10 +211,13 @@ run-check-floorplan:
 	grep -E '^(FAIL|FLOORPLAN)' $(BUILD_DIR)/check_floorplan.log; \
 	[ $$status -eq 0 ] && grep -q '^FLOORPLAN PASS' $(BUILD_DIR)/check_floorplan.log
 
-check-flow: route
-	@$(CHECK_ENV) DEF=$(FLOW)/routed.def openroad -exit -no_init scripts/check_flow.tcl \
-	  > $(BUILD_DIR)/check_flow.log 2>&1 || { tail -5 $(BUILD_DIR)/check_flow.log; exit 1; }
-	python3 scripts/check_flow.py $(BUILD_DIR)/check_flow.log $(ROUTE_DRC) signoff/pending
+check-flow: final
+	@for corner in slow fast; do \
+	  $(CHECK_ENV) DEF=$(FLOW)/final.def SPEF=$(RESULTS)/6_final.spef CORNER=$$corner openroad -threads 4 -exit -no_init scripts/check_flow.tcl \
+	    > $(BUILD_DIR)/check_flow_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/check_flow_$$corner.log; exit 1; } & \
+	done; wait
+	python3 scripts/check_flow.py $(BUILD_DIR)/check_flow_slow.log $(BUILD_DIR)/check_flow_fast.log $(ROUTE_DRC) \
+	  signoff/pending
 
 # the last netlist of the flow, scan stitched, for the equivalence proof
 final-netlist: route

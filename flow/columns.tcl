@@ -156,6 +156,34 @@ proc column_plan {} {
   }
   set control_ux [expr {$x + $strip}]
 
+  # A stack narrower than the M9 pitch and a strap can stand between the two
+  # straps of one rail, and its SRAM grid then has no way up on that rail.
+  # Such a stack moves east until a whole M9 strap of each rail crosses it.
+  # The straps are those of flow/pdn.tcl: 1.6 um wide, VDD from 0.01 um and
+  # VSS from 5.41 um in every 10.8 um of the die.
+  set shifted {}
+  foreach item $placed {
+    lassign $item x stack
+    set width 0.0
+    foreach inst $stack {
+      set width [expr {max($width, [microns [[$inst getMaster] getWidth]])}]
+    }
+    for {set shift 0.0} {$shift < 10.8} {set shift [expr {$shift + 0.054}]} {
+      set crossed 0
+      foreach start {0.01 5.41} {
+        set first [expr {ceil(($x + $shift + 0.3 - $start) / 10.8) * 10.8 + $start}]
+        if {$first + 1.6 <= $x + $shift + $width - 0.3} {
+          incr crossed
+        }
+      }
+      if {$crossed == 2} {
+        break
+      }
+    }
+    lappend shifted [list [expr {$x + $shift}] $stack]
+  }
+  set placed $shifted
+
   # A pair is two 64x256 SRAMs side by side across a channel, 15.5 um wide in
   # a stacked column. Beside a cache the channel widens to 24 um: it holds the
   # pair's registers, the response stage and the hold cells of the SRAM

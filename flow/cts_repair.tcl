@@ -138,6 +138,7 @@ foreach item $sram_clocks {
   # buffer and net need different names, or the written netlist declares
   # one name twice
   set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  global_connect
   set buffer_net [odb::dbNet_create $block ${name}_clock]
   [$buffer findITerm Y] connect $buffer_net
   $clock_pin connect $buffer_net

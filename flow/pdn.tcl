@@ -28,12 +28,34 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
   -min_width_layers {M3 M4 M5 M6 M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAMs: M5 straps reach the M4 supply pins and join the M8 straps over the
-# macro, which carry the mesh across it
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256} -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.4
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+# SRAMs: M5 straps reach the M4 supply pins and join M6 straps, which stack
+# up to every M9 strap that crosses them. The grid keeps off M8, where wide
+# straps beside the core's met its stacks in short and narrow V8 cuts, and
+# its narrow M6 straps stay under the deck's 640 nm limit on M6 width. An M6
+# strap that runs on past the SRAM meets the rails' stacks beside it, so each
+# strap is centred on a rail of its own net: VDD straps on a VDD rail, and
+# the VSS strap 19 rail pitches above. Stacked SRAMs stand 0.54 um apart, so
+# the grid reaches only 0.2 um past their north and south edges, clear of
+# the neighbour's pins.
+set block [ord::get_db_block]
+set rail_y [expr {[[$block getCoreArea] yMin] / 1000.0 + 0.27}]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sram_y [expr {[[$inst getBBox] yMin] / 1000.0}]
+  set offset [expr {2.16 + fmod($rail_y - 0.08 - $sram_y + 1000 * 0.54, 0.54)}]
+  # the grid reads an instance name as a pattern, in which a backslash
+  # escapes; the database's names hold escaped brackets
+  set pattern [string map [list "\\\[" "\\\\\\\[" "\\\]" "\\\\\\\]"] [$inst getName]]
+  define_pdn_grid -name sram_$index -voltage_domains CORE -macro -instances [list $pattern] -halo {0 0.2 0 0.2}
+  add_pdn_stripe -grid sram_$index -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.4
+  add_pdn_stripe -grid sram_$index -layer M6 -width 0.16 -spacing [expr {19 * 0.27 - 0.16}] -pitch 10.8 \
+    -offset $offset
+  add_pdn_connect -grid sram_$index -layers {M4 M5}
+  add_pdn_connect -grid sram_$index -layers {M5 M6}
+  add_pdn_connect -grid sram_$index -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 2 \
+    -min_width_layers {M7 M8}
+  incr index
+}

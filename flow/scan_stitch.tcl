@@ -138,6 +138,7 @@ foreach chain $order {
   $buffer setLocation [expr {[$core xMin] + 2 * $row_height}] \
     [expr {[$pin_box yMin] - ([$pin_box yMin] - [$core yMin]) % $row_height}]
   $buffer setPlacementStatus PLACED
+  global_connect
 
   puts $report "chain $index $clock [llength $members] [$scan_in getName] [$scan_out getName]"
   foreach flop $members {

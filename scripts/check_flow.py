@@ -1,11 +1,14 @@
-"""Reads the log of check_flow.tcl and the router's DRC report, and fails on
-every finding that signoff/pending does not list under the key printed."""
+"""Reads the logs of check_flow.tcl at the slow and the fast corner and the
+router's DRC report, and fails on every finding that signoff/pending does
+not list under the key printed."""
 import re
 import sys
 from pathlib import Path
 
-log_path, drc_path, pending_path = sys.argv[1:4]
-log = Path(log_path).read_text(errors="replace")
+slow_path, fast_path, drc_path, pending_path = sys.argv[1:5]
+log_path = slow_path
+log = Path(slow_path).read_text(errors="replace")
+fast_log = Path(fast_path).read_text(errors="replace")
 
 
 def section(name):
@@ -37,10 +40,11 @@ for key in ("unconnected_supply_pins", "unrouted_nets"):
     if int(counts[key]) != 0:
         findings.append((f"flow_{key}", f"{counts[key]} {key.replace('_', ' ')}"))
 
-slacks = dict(re.findall(r"^FLOW-SLACK (\S+) (\S+)$", log, re.M))
+slacks = dict(re.findall(r"^FLOW-SLACK (\S+_slow) (\S+)$", log, re.M))
+slacks.update(re.findall(r"^FLOW-SLACK (\S+_fast) (\S+)$", fast_log, re.M))
 for name in ("setup_slow", "hold_fast", "setup_fast", "hold_slow"):
     if name not in slacks:
-        raise SystemExit(f"check_flow: no worst slack for {name} in {log_path}")
+        raise SystemExit(f"check_flow: no worst slack for {name} in {slow_path} or {fast_path}")
     slack = float(slacks[name])
     print(f"{name} worst slack {slack:.1f} ps")
     if slack < 0:

@@ -1,5 +1,6 @@
-# openroad -exit scripts/check_flow.tcl, with DEF (a routed layout) in the
-# environment; prints one FLOW line per finding for scripts/check_flow.py
+# openroad -exit scripts/check_flow.tcl, with DEF (a routed layout), SPEF
+# (its extracted wires) and CORNER in the environment; prints one FLOW line
+# per finding for scripts/check_flow.py
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -13,17 +14,19 @@ foreach sram $srams {
   read_lef $platform/lef/$sram.lef
 }
 
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+# one corner a session, as sign-off times it: with both loaded, the
+# extracted parasitics reached the slow corner only and the fast corner's
+# clock trees were timed without wires
+set corner $::env(CORNER)
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
   }
-  foreach sram $srams {
-    read_liberty -corner $corner $lib_dir/$sram.lib
-  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach sram $srams {
+  read_liberty $lib_dir/$sram.lib
 }
 read_def $::env(DEF)
 
@@ -85,12 +88,15 @@ foreach net [$block getNets] {
 }
 puts "FLOW-COUNT unrouted_nets $unrouted"
 
-# timing from extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Timing reads the flow's extracted wires. The check's own extraction from
+# the DEF gave the clock nets, which carry a non-default rule, no wire
+# capacitance, so that their trees looked 100 ps short at FF and hold
+# seemed to fail at the crossing.
+read_spef $::env(SPEF)
 puts "FLOW-CHECK-SETUP begin"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "FLOW-CHECK-SETUP end"
-foreach {name scene bound} {setup_slow slow max hold_fast fast min setup_fast fast max hold_slow slow min} {
-  puts [format "FLOW-SLACK %s %.1f" $name [expr {1e12 * [sta::worst_slack_scene $scene $bound]}]]
-}
+puts [format "FLOW-SLACK setup_%s %.1f" $corner [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts [format "FLOW-SLACK hold_%s %.1f" $corner [expr {1e12 * [sta::worst_slack_cmd min]}]]
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
