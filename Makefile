@@ -200,7 +200,7 @@ run-scan-flush:
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) CONFIG=flow/config.mk CHAINS=$(FLOW)/reports/asap7/dtpack/base/scan_chains.txt
 ROUTE_DRC = $(FLOW)/reports/asap7/dtpack/base/5_route_drc.rpt
 
-.PHONY: check-floorplan run-check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff ci
+.PHONY: check-floorplan run-check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff signoff-base ci
 
 check-floorplan: place
 	$(MAKE) --no-print-directory run-check-floorplan
@@ -233,8 +233,19 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/dtpack.toml --early $(FLOW)/placed.def -j 8 --out $(BUILD_DIR)/signoff/early
 
-signoff: gds xcheck scan-flush check-floorplan check-flow equiv-final
-	signoff run signoff/dtpack.toml -j 4 --out $(BUILD_DIR)/signoff/dtpack
+# the base revision, then the ECO revision, each with its hand-off views;
+# the second runs even when the first fails, and make fails if either did
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: gds xcheck scan-flush check-floorplan check-flow equiv-final
+	@status=0; \
+	signoff run signoff/dtpack.toml -j 4 --record --out $(BUILD_DIR)/signoff/dtpack || status=$$?; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 # hold buffers by the class of their ends, and clock insertion and skew at
 # both corners, on the final database
@@ -253,7 +264,7 @@ clock-trees: final
 	@grep -h '^\(CLOCK\|REGISTERS\|SRAMS\) ' $(FLOW)/logs/asap7/dtpack/base/clock_trees_*.log
 
 # the test command
-ci: signoff-function xcheck check-floorplan signoff-early scan-flush check-flow equiv-final
+ci: signoff-function xcheck check-floorplan signoff-early scan-flush check-flow equiv-final eco-bench
 
 # hand-off views of a routed layout; each revision names its own database and
 # folder

@@ -33,19 +33,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps beside the core's met its stacks in short and narrow V8 cuts, and
 # its narrow M6 straps stay under the deck's 640 nm limit on M6 width. An M6
 # strap that runs on past the SRAM meets the rails' stacks beside it, so each
-# strap is centred on a rail of its own net: VDD straps on a VDD rail, and
-# the VSS strap 19 rail pitches above. Stacked SRAMs stand 0.54 um apart, so
-# the grid reaches only 0.2 um past their north and south edges, clear of
-# the neighbour's pins.
+# strap is centred on a rail of its own net, midway between two of the core's
+# M8 straps, which flow/pdn_check.tcl carries across the SRAMs. Stacked SRAMs
+# stand 0.54 um apart, so the grid reaches only 0.2 um past their north and
+# south edges, clear of the neighbour's pins.
 set block [ord::get_db_block]
-set rail_y [expr {[[$block getCoreArea] yMin] / 1000.0 + 0.27}]
+set core_y [expr {[[$block getCoreArea] yMin] / 1000.0}]
 set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set sram_y [expr {[[$inst getBBox] yMin] / 1000.0}]
-  set offset [expr {2.16 + fmod($rail_y - 0.08 - $sram_y + 1000 * 0.54, 0.54)}]
+  # the first strap is VSS, centred 5.4 um above a VSS rail that the M8 VSS
+  # strap clears by 2.565 um, and at least 1 um inside the SRAM
+  set offset [expr {fmod($core_y + 5.4 - $sram_y - 1.0 + 1000 * 10.8, 10.8) + 1.0}]
   # the grid reads an instance name as a pattern, in which a backslash
   # escapes; the database's names hold escaped brackets
   set pattern [string map [list "\\\[" "\\\\\\\[" "\\\]" "\\\\\\\]"] [$inst getName]]

@@ -1,3 +1,64 @@
+# The core's M8 straps stop at every SRAM and at the last M9 strap that they
+# meet, so a rail fed from a few points of the chip's grid had no way across
+# the SRAM columns but its M1 and M2 rails (sign-off read drops of several
+# volts behind the control column, run r06b). Each gap in a strap's line is
+# filled with M8 of the same width, from the net's first M9 strap to its
+# last, and every M9 strap of the net that the fill crosses whole gets the
+# core's via.
+set block [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach net {VDD VSS} {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set lines [dict create]
+  set straps {}
+  set crossing ""
+  foreach swire_any [[$block findNet $net] getSWires] {
+    foreach box [$swire_any getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && $crossing eq "" && [string match via8_9_1600_120_* [$via getName]]} {
+          set crossing $via
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M8" && [$box dy] == 120 && [$box dx] > 1000} {
+        dict lappend lines [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+      } elseif {$layer eq "M9" && [$box dx] == 1600} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {$crossing eq ""} {
+    error "pdn: no M8 to M9 via of the core grid on $net"
+  }
+  # the line runs from the first M9 strap of the net to the last
+  set straps [lsort -integer -index 0 $straps]
+  set west [lindex $straps 0 0]
+  set east [lindex $straps end 1]
+  set filled 0
+  dict for {y segments} $lines {
+    lappend segments [list $west $west] [list $east $east]
+    set segments [lsort -integer -index 0 $segments]
+    set reach [lindex $segments 0 1]
+    foreach segment [lrange $segments 1 end] {
+      lassign $segment start end
+      if {$start > $reach} {
+        odb::dbSBox_create $swire $m8 $reach [expr {$y - 60}] $start [expr {$y + 60}] STRIPE
+        foreach strap $straps {
+          lassign $strap left right
+          if {$left >= $reach && $right <= $start} {
+            odb::dbSBox_create $swire $crossing [expr {($left + $right) / 2}] $y STRIPE
+          }
+        }
+        incr filled
+      }
+      set reach [expr {max($reach, $end)}]
+    }
+  }
+  puts "pdn: $filled gaps filled in the M8 straps of $net"
+}
+
 # every M4 supply pin of every SRAM carries a via to an M5 strap of its net,
 # and each rail of each SRAM reaches M9 through a stack on one of its M6
 # straps; the count per SRAM goes to the reports

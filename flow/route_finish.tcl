@@ -60,3 +60,102 @@ if {$count != 0} {
   puts [format "crossing: clk minus axil_clk %.1f and %.1f ps after the change, %d delay buffers" \
     $slow_gap $fast_gap [llength [crossing_chain]]]
 }
+
+# Closing repairs on the extracted wires. The repairs before routing work on
+# estimates, and sign-off saw three kinds of miss after them (run r06b):
+# slews of up to 332 ps on the scan enable's long nets against a 320 ps
+# limit, an input port (m_axis_tready) whose buffer repair had merged into
+# its logic, and hold at FF in shift mode from scan_in[30] by 1.3 ps. Every
+# input that reaches a logic gate gets a buffer of its own at the port, the
+# scan inputs a hold buffer, slews are repaired with a fifth of the limit in
+# hand, and only the new cells move.
+source [file join [file dirname [info script]] loop_nets.tcl]
+set_dont_touch [loop_nets]
+annotate
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# the router must take up every net whose pins change, so each net's pins
+# and each cell's master are noted before the repairs
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+global_route -start_incremental
+
+set clocks [get_ports {clk axil_clk}]
+set index 0
+foreach port [get_ports -filter "direction == input"] {
+  if {[lsearch -exact $clocks $port] >= 0} {
+    continue
+  }
+  set name [get_full_name $port]
+  set net [get_nets -of_objects $port]
+  set bare 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match *DF* $master]
+        && ![string match ICG* $master] && ![string match fakeram* $master]} {
+      set bare 1
+    }
+  }
+  if {[string match scan_in* $name]} {
+    set cell HB1xp67_ASAP7_75t_L
+  } elseif {$bare} {
+    set cell BUFx4_ASAP7_75t_L
+  } else {
+    continue
+  }
+  insert_buffer -net [get_full_name $net] -buffer_cell $cell -buffer_name port_buffer_$index \
+    -net_name port_net_$index
+  incr index
+}
+puts "closing: $index port buffers"
+
+# the constraints hold scan_en at 0, which hides its nets' slews from the
+# repair, so the case is lifted while it runs
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] != $pins)} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "closing: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
