@@ -47,3 +47,33 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 32 (V8, power grid)
      - 77,484
      - ``r03_three_engines_routed.rst``, ``r04_signoff.rst``
+   * - r05
+     - 3
+     - GDS (trial from the clock tree)
+     - +31.4 (flow)
+     - 0
+     - +3.3 fast (flow)
+     - 0
+     - 32 (V8, power grid)
+     - 77,484
+     - ``r05_hold_and_clocks.rst``
+   * - r06a, r06b
+     - 3
+     - GDS, partial sign-off
+     - +25.2, +9.4 (flow); +20.4 (sign-off, r06b)
+     - 0
+     - +2.1, +1.5 fast (flow); -1.3 shift (sign-off, r06b)
+     - 0
+     - 42 (V8), 0
+     - 77,484
+     - ``r06_closure.rst``
+   * - r06c
+     - 3
+     - GDS
+     - +44.0 (flow)
+     - 0
+     - +2.9 fast (flow)
+     - 0
+     - 0
+     - 77,484
+     - ``r06_closure.rst``
