@@ -397,3 +397,6 @@ eco-equiv-off: eco-rtl
 	  NETLIST=$(ECO_DIR)/equiv_cut/syn/dtpack.v
 	rm -rf $(ECO_DIR)/cut_netlist.v && cp $(ECO_DIR)/equiv_cut/syn/dtpack.v $(ECO_DIR)/cut_netlist.v
 	$(MAKE) --no-print-directory run-equiv EQUIV_DIR=$(ECO_DIR)/equiv_base NETLIST=$(ECO_DIR)/cut_netlist.v
+
+# ECO revision on the routed base database
+include eco/layout.mk
