@@ -29,10 +29,11 @@ REPORT_SCRIPTS = constraints/func.sdc flow/report.tcl flow/loop_nets.tcl flow/cl
 
 # A stage runs again only when the content of its inputs (files, and the stamp
 # of the stage before) differs from that of its last good run, or when its
-# result is missing.
+# result is missing. The build folder's own path is left out of the hash, so
+# that another checkout sharing the folder sees the same stages.
 define stage
 	@mkdir -p $(STAMPS); \
-	hash=$$({ sha256sum $(2); echo '$(RTL_FILES)'; } | sha256sum | cut -c1-16); \
+	hash=$$({ sha256sum $(2) | sed 's| $(BUILD_DIR)/| build/|'; echo '$(RTL_FILES)'; } | sha256sum | cut -c1-16); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
