@@ -74,7 +74,7 @@ eco-count:
 # sign-off of the ECO revision, after its own checks, and its hand-off views
 .PHONY: signoff-eco
 
-signoff-eco: eco-layout eco-equiv eco-scan-flush eco-count
+signoff-eco: eco-sources eco-layout eco-equiv eco-scan-flush eco-count
 	@status=0; \
 	signoff run signoff/dtpack_eco.toml -j 4 --record --out $(BUILD_DIR)/signoff/dtpack_eco || status=$$?; \
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_LAYOUT_DIR)/results/6_final.odb VIEWS_DIR=$(BUILD_DIR)/views/eco \
