@@ -638,6 +638,8 @@ set results $out/results
 file mkdir $results
 write_spef $results/6_final.spef
 write_sdc $results/6_final.sdc
+# the new cells, the hold buffer and the fill take their supplies
+global_connect
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
