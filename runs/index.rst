@@ -77,3 +77,33 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0
      - 77,484
      - ``r06_closure.rst``
+   * - r06d, r06e
+     - 3
+     - global route (failed); GDS with partial sign-off
+     - -0.4 (flow, r06e)
+     - 
+     - +4.6 fast (flow, r06e)
+     - 1,700 (r06d)
+     - 
+     - 77,484
+     - ``r08_release.rst`` (drop attempts)
+   * - r07
+     - 3, ECO
+     - ECO on the r06c database, GDS
+     - +11.6 (flow)
+     - 0
+     - +2.9 fast (flow)
+     - 
+     - 0
+     - 77,484
+     - ``r07_eco.rst``
+   * - r08
+     - 3, base and ECO
+     - whole sign-off runs from clean checkouts
+     - met (sign-off, base)
+     - 0
+     - met (sign-off, base)
+     - 
+     - see the record
+     - 77,484
+     - ``r08_release.rst``
