@@ -438,6 +438,25 @@ unset_dont_touch [get_nets $open_nets]
 set_dont_touch [loop_nets]
 repair_timing -hold -hold_margin 0.003
 
+# Slew and load of the new nets: the long wire from one staged copy reached
+# 0.93 ns of slew and 64 fF at SS in the ECO's first sign-off run (r08). Only
+# the new nets are open to the repair, and only the new cells move.
+repair_design -slew_margin 20 -cap_margin 20
+set fresh [new_cells]
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fresh $inst] < 0 && [$inst isPlaced]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+}
+
 # nets that the patch or the repair touched lose their wires
 set rerouted 0
 foreach name [dict keys $touched] {
