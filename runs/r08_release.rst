@@ -178,9 +178,9 @@ had finished when this record was written:
    * - electrical
      - fail: one new net, from ``eco_ref_402`` (a staged copy's long wire),
        at 0.93 ns of slew and 63.6 fF against 0.32 ns and 46.1 fF
-   * - routing
+   * - routing, gatesim
      - pass
-   * - gatesim, drc, mutants and the rest
+   * - drc, mutants and the rest
      - still running when this record was written (the DRC deck had read 38
        of its 168 windows an hour before)
 
@@ -209,6 +209,7 @@ had finished when this record was written:
   PASS  macros       19 of 19 items passed, 2703 s
   OPEN  ir           0 of 2 items passed, 3657 s
   PASS  routing      6 of 6 items passed, 5290 s
+  PASS  gatesim      18 of 18 items passed, 5730 s
           fail slew/func/SS: 2 pins over; worst eco_ref_403/B1 0.9252 ns (at most 0.32), eco_ref_402/Y 0.7117 ns (at most 0.32)
 
 The ECO script now repairs slew and load on the new nets alone and
