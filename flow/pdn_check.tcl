@@ -1,10 +1,9 @@
-# The core's M8 straps stop at every SRAM and at the last M9 strap that they
-# meet, so a rail fed from a few points of the chip's grid had no way across
-# the SRAM columns but its M1 and M2 rails (sign-off read drops of several
-# volts behind the control column, run r06b). Each gap in a strap's line is
-# filled with M8 of the same width, from the net's first M9 strap to its
-# last, and every M9 strap of the net that the fill crosses whole gets the
-# core's via.
+# The core's M8 straps run across the SRAMs, whose grids reach them through
+# their own M7 straps. Should a strap's line have a gap between the net's
+# first and last M9 strap (the core grid once stopped its M8 at every SRAM,
+# and sign-off read drops of several volts behind the control column, run
+# r06b), the gap is filled with M8 of the same width, and every M9 strap of
+# the net that the fill crosses whole gets the core's via.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 foreach net {VDD VSS} {
@@ -16,13 +15,13 @@ foreach net {VDD VSS} {
     foreach box [$swire_any getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
-        if {$via ne "NULL" && $crossing eq "" && [string match via8_9_1600_120_* [$via getName]]} {
+        if {$via ne "NULL" && $crossing eq "" && [string match via8_9_1600_1600_* [$via getName]]} {
           set crossing $via
         }
         continue
       }
       set layer [[$box getTechLayer] getName]
-      if {$layer eq "M8" && [$box dy] == 120 && [$box dx] > 1000} {
+      if {$layer eq "M8" && [$box dy] == 1600 && [$box dx] > 1000} {
         dict lappend lines [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
       } elseif {$layer eq "M9" && [$box dx] == 1600} {
         lappend straps [list [$box xMin] [$box xMax]]
@@ -44,7 +43,7 @@ foreach net {VDD VSS} {
     foreach segment [lrange $segments 1 end] {
       lassign $segment start end
       if {$start > $reach} {
-        odb::dbSBox_create $swire $m8 $reach [expr {$y - 60}] $start [expr {$y + 60}] STRIPE
+        odb::dbSBox_create $swire $m8 $reach [expr {$y - 800}] $start [expr {$y + 800}] STRIPE
         foreach strap $straps {
           lassign $strap left right
           if {$left >= $reach && $right <= $start} {
@@ -60,12 +59,13 @@ foreach net {VDD VSS} {
 }
 
 # every M4 supply pin of every SRAM carries a via to an M5 strap of its net,
-# and each rail of each SRAM reaches M9 through a stack on one of its M6
-# straps; the count per SRAM goes to the reports
+# and each rail of each SRAM reaches the core's M8: its M6 straps through
+# cuts to its M7 straps, and those through cuts to M8; the count per SRAM
+# goes to the reports
 set block [ord::get_db_block]
 foreach net {VDD VSS} {
-  foreach kind {via45 stack m6} {
-    set shapes($net,$kind) {}
+  foreach kind {via45 via67 via78 m6 m7} {
+    set ::shapes($net,$kind) {}
   }
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -74,12 +74,16 @@ foreach net {VDD VSS} {
         set via [$box getBlockVia]
         set name [expr {$via eq "NULL" ? [[$box getTechVia] getName] : [$via getName]}]
         if {[string match -nocase via45* $name]} {
-          lappend shapes($net,via45) $rect
-        } elseif {[string match -nocase via8_9* $name]} {
-          lappend shapes($net,stack) $rect
+          lappend ::shapes($net,via45) $rect
+        } elseif {[string match -nocase via6_7* $name]} {
+          lappend ::shapes($net,via67) $rect
+        } elseif {[string match -nocase via7_8* $name]} {
+          lappend ::shapes($net,via78) $rect
         }
       } elseif {[[$box getTechLayer] getName] eq "M6" && [$box dx] >= 2000} {
-        lappend shapes($net,m6) $rect
+        lappend ::shapes($net,m6) $rect
+      } elseif {[[$box getTechLayer] getName] eq "M7" && [$box dx] == 288} {
+        lappend ::shapes($net,m7) $rect
       }
     }
   }
@@ -91,8 +95,28 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# straps of a net over an outline, and how many of them hold a cut of a kind
+proc straps_up {net kind outline cuts} {
+  set straps 0
+  set up 0
+  foreach strap $::shapes($net,$kind) {
+    if {![overlaps $strap $outline]} {
+      continue
+    }
+    incr straps
+    foreach via $::shapes($net,$cuts) {
+      if {[overlaps $via $strap]} {
+        incr up
+        break
+      }
+    }
+  }
+  return [list $up $straps]
+}
+
 set report [open $::env(REPORTS_DIR)/sram_supply.txt w]
-puts $report [format "%-60s %-16s %-5s %s" instance master orient "pins joined/total, M6 straps up/total per rail"]
+puts $report [format "%-60s %-16s %-5s %s" instance master orient \
+  "pins joined/total, M6 straps to M7 and M7 straps to M8 up/total, per rail"]
 set misses 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -115,7 +139,7 @@ foreach inst [$block getInsts] {
         [$inst getTransform] apply $pin
         set pin [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
         incr pins
-        foreach via $shapes($net,via45) {
+        foreach via $::shapes($net,via45) {
           if {[overlaps $via $pin] && [lindex $via 1] >= [lindex $pin 1] - 40 && [lindex $via 3] <= [lindex $pin 3] + 40} {
             incr joined
             break
@@ -123,22 +147,10 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    set straps 0
-    set up 0
-    foreach strap $shapes($net,m6) {
-      if {![overlaps $strap $outline]} {
-        continue
-      }
-      incr straps
-      foreach via $shapes($net,stack) {
-        if {[overlaps $via $strap]} {
-          incr up
-          break
-        }
-      }
-    }
-    append line [format "  %s %d/%d %d/%d" $net $joined $pins $up $straps]
-    if {$joined < $pins || $up == 0} {
+    lassign [straps_up $net m6 $outline via67] m6_up m6_straps
+    lassign [straps_up $net m7 $outline via78] m7_up m7_straps
+    append line [format "  %s %d/%d %d/%d %d/%d" $net $joined $pins $m6_up $m6_straps $m7_up $m7_straps]
+    if {$joined < $pins || $m6_up < $m6_straps || $m7_up < $m7_straps || $m6_straps == 0 || $m7_straps == 0} {
       incr misses
     }
   }
@@ -153,5 +165,5 @@ foreach net {VDD VSS} {
   }
 }
 if {$misses > 0} {
-  error "pdn: $misses SRAM rails with an unjoined supply pin or no stack to M9 (reports/sram_supply.txt)"
+  error "pdn: $misses SRAM rails with an unjoined supply pin or strap, or no strap (reports/sram_supply.txt)"
 }
