@@ -15,7 +15,8 @@ ECO_PATCH = $(ECO_LAYOUT_DIR)/patch.tcl
 
 .PHONY: eco-layout eco-equiv eco-scan-flush eco-count run-eco-layout
 
-eco-layout: eco-rtl
+# the base's final database, netlist and DEF come from its layout's last stage
+eco-layout: eco-rtl final
 	@start=$$(date +%s); $(MAKE) --no-print-directory run-eco-layout; status=$$?; \
 	echo "eco-layout: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 

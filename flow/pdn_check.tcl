@@ -4,6 +4,37 @@
 # and sign-off read drops of several volts behind the control column, run
 # r06b), the gap is filled with M8 of the same width, and every M9 strap of
 # the net that the fill crosses whole gets the core's via.
+# Between two SRAMs stacked 0.58 um apart, the core grid keeps of each M7
+# strap a sliver 32 nm long, between the two SRAM grids, with a cut to M8;
+# the deck wants 44 nm (M7.W.5). No rail runs there, so the slivers go,
+# with their cuts.
+set block [ord::get_db_block]
+set slivers 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set pieces {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box dy] < 1000} {
+        lappend pieces $box
+      }
+    }
+    foreach piece $pieces {
+      set x0 [$piece xMin]
+      set y0 [$piece yMin]
+      set x1 [$piece xMax]
+      set y1 [$piece yMax]
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+        }
+      }
+      odb::dbSBox_destroy $piece
+      incr slivers
+    }
+  }
+}
+puts "pdn: $slivers M7 slivers removed between stacked SRAMs"
+
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 foreach net {VDD VSS} {

@@ -68,7 +68,8 @@ if {$count != 0} {
 # its logic, and hold at FF in shift mode from scan_in[30] by 1.3 ps. Every
 # input that reaches a logic gate gets a buffer of its own at the port, the
 # scan inputs a hold buffer, slews are repaired with a fifth of the limit in
-# hand, and only the new cells move.
+# hand, and only the new cells move. A scan input gets its hold buffer only
+# where its hold at FF is under 10 ps.
 source [file join [file dirname [info script]] loop_nets.tcl]
 set_dont_touch [loop_nets]
 annotate
@@ -109,6 +110,20 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
   if {[string match scan_in* $name]} {
+    # a hold buffer only where hold on the extracted wires asks for one: it
+    # costs the functional setup path from the port 60 to 110 ps at SS, and
+    # on run r09a that made seven scan inputs miss setup by up to 35 ps
+    # while their hold at FF stood 64 ps or more in hand
+    set hold ""
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if {$hold eq "" || $slack < $hold} {
+        set hold $slack
+      }
+    }
+    if {$hold ne "" && $hold >= 10.0} {
+      continue
+    }
     set cell HB1xp67_ASAP7_75t_L
   } elseif {$bare} {
     set cell BUFx4_ASAP7_75t_L
