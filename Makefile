@@ -203,6 +203,18 @@ ROUTE_DRC = $(FLOW)/reports/asap7/dtpack/base/5_route_drc.rpt
 
 .PHONY: check-floorplan run-check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff signoff-base ci
 
+# the floorplan's power check, seen to fail on an SRAM strap whose cuts to
+# M7 are taken out; passes only when the check stops on its own count
+.PHONY: fault-grid
+fault-grid: floorplan
+	@rm -rf $(BUILD_DIR)/faults/grid && mkdir -p $(BUILD_DIR)/faults/grid
+	@$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/tests/faults/cut_sram_strap.tcl RUN_LOG_NAME_STEM=fault_grid \
+	  FAULT_DIR=$(BUILD_DIR)/faults/grid > $(BUILD_DIR)/faults/grid/run.log 2>&1; status=$$?; \
+	log=$(FLOW)/logs/asap7/dtpack/base/fault_grid.log; grep -h '^cut_sram_strap:' $$log; \
+	if [ $$status -ne 0 ] && grep -q 'SRAM rails with an unjoined supply pin or strap' $$log; then \
+	  grep -h 'g_bank\\\[0' $(BUILD_DIR)/faults/grid/sram_supply.txt; echo "FAULT GRID CAUGHT"; \
+	else echo "FAULT GRID MISSED: the power check passed a cut SRAM strap (exit $$status)"; exit 1; fi
+
 check-floorplan: place
 	$(MAKE) --no-print-directory run-check-floorplan
 
@@ -265,7 +277,7 @@ clock-trees: final
 	@grep -h '^\(CLOCK\|REGISTERS\|SRAMS\) ' $(FLOW)/logs/asap7/dtpack/base/clock_trees_*.log
 
 # the test command
-ci: signoff-function xcheck check-floorplan signoff-early scan-flush check-flow equiv-final eco-bench
+ci: signoff-function xcheck check-floorplan fault-grid signoff-early scan-flush check-flow equiv-final eco-bench
 
 # hand-off views of a routed layout; each revision names its own database and
 # folder

@@ -697,8 +697,11 @@ is fixed with it and is never grown: die 594.810 x 135.540 um (die area
 80,620.5 um2), core 590.490 x 131.220 um. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-Power uses M1 and M2 rails, an M8 and M9 mesh, via stacks between them, and
-M5 straps over the SRAMs to reach their M4 pins. Signals route on M1 to M7.
+Power uses M1 and M2 rails with via stacks to M7 straps every 2.7 um, M8
+straps 1.6 um wide every 2.7 um, M9 straps 1.6 um wide every 5.4 um (the
+nets alternating on each layer), and over the SRAMs M5, M6 and M7 straps of
+their own that reach the M4 pins and join the M8 straps. Signals route on M1
+to M7.
 Static IR drop must stay within 3% per rail with each SRAM taken as 3 mW, fed
 from points on M9 at the chip grid's pitch.
 

@@ -1,0 +1,140 @@
+Run r09: a power grid with wide M8, and the release runs on it
+==============================================================
+
+Run r08 left one class open in the base revision: the static IR drop, 15.19%
+on VDD and 27.49% on VSS against 3%, fed at the chip grid's pads only. The
+record of run r08 names the cause: the rails' via stacks ran from M2 to M9
+through M8, so that M8, the only horizontal power layer above M2, had to
+stay 0.12 um wide to clear the stacks of the other net, and a row's current
+had no wide metal to reach a pad strap up to 25 um away.
+
+The grid
+--------
+
+The rails now stop at M7 (``flow/pdn.tcl``):
+
+- M1 and M2 rails, as before;
+- M7 straps 0.16 um wide every 2.7 um, the nets alternating, and a via stack
+  at every crossing of a rail and an M7 strap of its net;
+- M8 straps 1.6 um wide every 2.7 um, the nets alternating, which no stack
+  crosses and no signal uses (signals route on M1 to M7);
+- M9 straps 1.6 um wide every 5.4 um, the nets alternating, as before,
+  which hold the chip's pads;
+- over each SRAM, M5 straps to its M4 pins, narrow M6 straps centred on
+  rails of their net, and M7 straps 0.288 um wide on the core's 2.7 um grid
+  of M7 straps, joined by cuts to the core's M8, which runs on across the
+  SRAMs.
+
+Between two SRAMs stacked 0.58 um apart, the core grid kept 32 nm slivers of
+its M7 straps, each with a cut to M8; the kit's deck, run on windows of the
+floorplan's GDS, marked them (M7.W.5, 12 markers in a window over the
+microcode store). The floorplan's power check removes them with their cuts
+(6 slivers), and the same window then had no M7.W.5 marker. The other
+markers in those windows were the stock rules (V7.M8.AUX.2 and the like)
+and shapes cut by the window's own edge.
+
+The floorplan's power check counts, for every SRAM and rail, the supply pins
+joined to M5, the M6 straps with cuts to M7 and the M7 straps with cuts to
+M8, and stops the flow on a miss (``reports/sram_supply.txt``). ``make
+fault-grid`` takes the cuts of one M6 strap of microcode store bank 0 out of
+the floorplan's grid and sees the check stop on its count (``VSS 55/55 3/4
+3/3``), while the grid is still one piece.
+
+Choosing the grid
+-----------------
+
+Each variant was judged before a layout run: the layout tool rebuilt the
+grid on run r06c's routed database, and OpenROAD's ``analyze_power_grid``
+solved it with the per-cell power, layer resistances and pad points of run
+r08's sign-off drop run, as sign-off does. These estimates come from scratch
+scripts that are not kept; only sign-off's own figures below are results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Grid
+     - VDD
+     - VSS
+     - Worst point
+   * - r09-e1
+     - rails to M7 straps 0.16 um every 5.4 um; M8 1.6 um every 5.4 um;
+       SRAM M7 0.16 um every 5.4 um
+     - 5.62%
+     - 6.50%
+     - SRAMs of the microcode store and completion queue
+   * - r09-e2
+     - e1, SRAM M7 every 2.7 um
+     - 4.85%
+     - 4.30%
+     - rows east of engine 1's landing SRAMs
+   * - r09-e3
+     - e2, SRAM M6 0.288 um
+     - 4.06%
+     - 4.29%
+     - as e2
+   * - r09-e4
+     - e2, M8 every 2.7 um
+     - 2.48%
+     - 3.92%
+     - the first rows east of engine 1's landing SRAMs (27 mV): the
+       nearest stack of a rail lay 8.5 um east of the row's end
+   * - r09-e5
+     - e2, M7 0.288 um
+     - 3.02%
+     - 4.08%
+     - as e4
+   * - r09-e6
+     - e4, core M7 every 2.7 um
+     - 2.41%
+     - 2.33%
+     - SRAMs (completion queue 16.9 mV, microcode store 16.3 mV)
+   * - r09-e7
+     - e4, all M7 0.288 um
+     - 2.08%
+     - 3.73%
+     - rows
+   * - r09-e8
+     - e6, all M7 0.288 um
+     - 1.66%
+     - 1.95%
+     - 
+   * - r09-e9 (chosen)
+     - e6, SRAM M7 0.288 um, core M7 0.16 um
+     - 1.67%
+     - 1.96%
+     - 
+   * - r09-e10
+     - e6, SRAM M7 every 1.35 um
+     - 1.46%
+     - 1.93%
+     - 
+   * - r09-e11
+     - e10, SRAM M7 0.288 um
+     - 1.46%
+     - 1.73%
+     - 
+
+Variant e9 keeps the core's M7 straps at 0.16 um, since M7 is the top
+signal layer in the rows, and widens them only over the SRAMs, where M7
+carries little.
+
+The layout runs
+---------------
+
+Run r09a, a clean checkout of commit 84a5eb0 (the grid alone), ended its
+flow at -38.3 ps of setup at SS and the flow check stopped the release
+target. The misses were seven scan inputs: the closing repair after routing
+put a hold buffer (HB1xp67, 60 to 110 ps at SS) on every scan input, on top
+of the hold buffers that the tree and global-route repairs had already
+placed, while hold at FF on those inputs stood 64 to 91 ps in hand on the
+extracted wires. A scan input now gets that buffer only where its hold at
+FF is under 10 ps (none did on this layout). Routing and the final stage
+run again on the same placement gave +18.6 ps of setup and +4.9 ps of hold
+(flow), and the flow check passed at +22.2 ps and +4.8 ps. The worst paths
+are then the descriptor queue's incoming data (+18.7 ps), where run r06c
+had +44.0 ps.
+
+The release runs (r09b) start from clean checkouts of commit 23083ee: one
+builds the base and runs ``make signoff-base``, the other builds the base
+again and runs ``make signoff-eco``.
