@@ -254,8 +254,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-signoff-base: gds xcheck scan-flush check-floorplan check-flow equiv-final
+# the project's own checks run first, and sign-off runs even when one of
+# them fails, so that the revision has its verdict
+signoff-base: gds
 	@status=0; \
+	for check in xcheck scan-flush check-floorplan check-flow equiv-final; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	signoff run signoff/dtpack.toml -j 4 --record --out $(BUILD_DIR)/signoff/dtpack || status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

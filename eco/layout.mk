@@ -75,8 +75,13 @@ eco-count:
 # sign-off of the ECO revision, after its own checks, and its hand-off views
 .PHONY: signoff-eco
 
-signoff-eco: eco-sources eco-layout eco-equiv eco-scan-flush eco-count
+# the project's own checks of the ECO layout run first, and sign-off runs
+# even when one of them fails, so that every revision has its verdict
+signoff-eco: eco-sources eco-layout
 	@status=0; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
+	$(MAKE) --no-print-directory eco-count || status=1; \
 	signoff run signoff/dtpack_eco.toml -j 4 --record --out $(BUILD_DIR)/signoff/dtpack_eco || status=$$?; \
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_LAYOUT_DIR)/results/6_final.odb VIEWS_DIR=$(BUILD_DIR)/views/eco \
 	  VIEWS_IR=$(BUILD_DIR)/signoff/dtpack_eco/ir || status=1; \

@@ -264,6 +264,31 @@ def roots(netlist, value, mask, target):
     return sorted(out)
 
 
+def engines_reached(netlist, net, depth=12):
+    """The engines whose named cells (registers, clock gates, SRAMs) a net
+    reaches through unnamed gates: a signature alone can match a net of
+    another engine whose function the random states do not tell apart
+    (on run r09b engine 1's block queue clock enable matched engine 2's
+    count write of a level)."""
+    seen, frontier, engines = {net}, [net], set()
+    for _ in range(depth):
+        following = []
+        for each in frontier:
+            for inst, _pin in netlist.loads.get(each, []):
+                if inst.startswith("<"):
+                    continue
+                if "." in inst:
+                    match = re.match(r"g_column\[(\d+)\]\.", inst)
+                    engines.add(int(match.group(1)) if match else None)
+                    continue
+                for out in netlist.outputs(inst).values():
+                    if out not in seen:
+                        seen.add(out)
+                        following.append(out)
+        frontier = following
+    return engines
+
+
 def count_write_patch(patch, base, value, mask, engine, rd_nets, skips, inverted):
     """A skipped word loads no level: each level's count write above level 0
     is gated with the skip."""
@@ -278,7 +303,8 @@ def count_write_patch(patch, base, value, mask, engine, rd_nets, skips, inverted
         hit = mask
         for k in range(3):
             hit &= rd[LEVEL + k] if (level >> k) & 1 else ~rd[LEVEL + k]
-        found = roots(base, value, mask, execute & kind_count & hit & mask)
+        found = [(net, inverse) for net, inverse in roots(base, value, mask, execute & kind_count & hit & mask)
+                 if engines_reached(base, net) == {engine}]
         if not found:
             fail(f"engine {engine}: no net carries the count write of level {level}")
         for net, inverse in found:
