@@ -138,3 +138,53 @@ had +44.0 ps.
 The release runs (r09b) start from clean checkouts of commit 23083ee: one
 builds the base and runs ``make signoff-base``, the other builds the base
 again and runs ``make signoff-eco``.
+
+The ECO on the new base
+-----------------------
+
+The ECO script ran on the new base's final database three times; none
+gave an ECO layout that could be signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Patch
+     - Flow setup at SS
+     - Loop to the cache address
+     - Changed cells (limit 1,126)
+     - Equivalence with the patched RTL
+   * - r09b-e1 (clean checkout of 23083ee)
+     - signature search over 512 drawn states
+     - -263.4 ps (353 ends)
+     - -54.5 ps
+     - not counted
+     - inconclusive
+   * - r09b-e2 (commit e5d0231)
+     - found nets kept only where they reach their own engine
+     - -14.7 ps (57 ends, all in engine 1's loop)
+     - -13.4 ps
+     - 1,184
+     - inconclusive
+   * - r09b-e3
+     - 4,096 drawn states, and a count write must be true in 8 of them
+     - no patch: the derivation's own check found two level 1 count
+       registers of engine 0 wrong
+     -
+     -
+     -
+
+In e1, the search for engine 2's count write of one level matched engine
+1's block queue clock enable (entry 50), so the patch gated that enable
+with engine 2's skip through a wire across two engine columns, with four
+slew buffers on it. A count write is true in about one drawn state of 128, so
+in 512 states a level's write can be false throughout, and then any net
+that the drawn states hold constant matches it. The derivation's own third
+draw and the run r07 proof had not met this case on run r06c's base. With
+the wider draw the derivation fails its own check on this base, which
+shows that the e2 patch was taken from too few states as well. The ECO
+logic adds about 165 ps to the loop, and this base leaves 136.6 ps to the
+level registers (run r06c had 172.6 ps), so engine 1 misses by 14.7 ps
+and the threshold swaps exceed the 1% limit. The ECO's whole sign-off run
+on this base was stopped before its sign-off, since its netlist was not
+proved.
