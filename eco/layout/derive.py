@@ -289,34 +289,38 @@ def engines_reached(netlist, net, depth=12):
     return engines
 
 
-def count_write_patch(patch, base, value, mask, engine, rd_nets, skips, inverted):
-    """A skipped word loads no level: each level's count write above level 0
-    is gated with the skip."""
+def count_load_patch(patch, base, value, mask, engine, skips, inverted):
+    """A skipped word loads no level, so the count load is gated with the
+    skip. The skip needs a level above 0, which leaves level 0's load as
+    it was."""
+    # Gate the count load itself and not each level's count write. Repair
+    # can fold a level's decode into a complex gate, as in the OA21 that
+    # forms level 1's load enable on run r09, and then no net carries that
+    # level's count write.
     prefix = f"g_column[{engine}].u_engine.u_sequencer."
-    rd = [value[n] for n in rd_nets]
+    cache = base.insts[prefix + "u_cache.u_macro"][1]
+    rd = [value[cache[f"rd_out[{b}]"]] for b in range(64)]
     state = {name: mask ^ value[flop_output(base, register(base, prefix, rf"{name}\$.*"))]
              for name in ("running", "stop")}
     execute = state["running"] & ~state["stop"] & mask
-    kind_count = ~rd[KIND + 1] & rd[KIND] & mask
-    gated = 0
-    for level in range(1, LEVELS):
-        hit = mask
-        for k in range(3):
-            hit &= rd[LEVEL + k] if (level >> k) & 1 else ~rd[LEVEL + k]
-        found = [(net, inverse) for net, inverse in roots(base, value, mask, execute & kind_count & hit & mask)
-                 if engines_reached(base, net) == {engine}]
-        if not found:
-            fail(f"engine {engine}: no net carries the count write of level {level}")
-        for net, inverse in found:
-            loads = list(base.loads.get(net, []))
-            if inverse:
-                out = patch.add(OR2, {"A": net, "B": skips[level % COPIES]}, f"e{engine}_load")
-            else:
-                out = patch.add(AND2, {"A": net, "B": inverted[level % COPIES]}, f"e{engine}_load")
-            for inst, pin in loads:
-                patch.move(inst, pin, out)
-            gated += 1
-    return gated
+    target = execute & ~rd[KIND + 1] & rd[KIND] & mask
+    ones = bin(target).count("1")
+    if ones < 8:
+        fail(f"engine {engine}: the count load is true in only {ones} of {mask.bit_length()} "
+             f"drawn states; draw more (--width)")
+    found = [(net, inverse) for net, inverse in roots(base, value, mask, target)
+             if engines_reached(base, net) == {engine}]
+    if not found:
+        fail(f"engine {engine}: no net carries the count load")
+    for index, (net, inverse) in enumerate(found):
+        loads = list(base.loads.get(net, []))
+        if inverse:
+            out = patch.add(OR2, {"A": net, "B": skips[index % COPIES]}, f"e{engine}_load")
+        else:
+            out = patch.add(AND2, {"A": net, "B": inverted[index % COPIES]}, f"e{engine}_load")
+        for inst, pin in loads:
+            patch.move(inst, pin, out)
+    return len(found)
 
 
 def clock_enables(netlist, simulation, mask, flop):
@@ -471,7 +475,7 @@ def main():
     parser.add_argument("reference", help="synthesized netlist of the patched RTL")
     parser.add_argument("patch", help="patch to write, as Tcl")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--width", type=int, default=512)
+    parser.add_argument("--width", type=int, default=4096)
     args = parser.parse_args()
 
     cells = read_cells(args.platform)
@@ -497,8 +501,8 @@ def main():
     for engine in range(ENGINES):
         skip_run = next(n for n in new_flops if n.startswith(f"g_column[{engine}].") and ".skip_run" in n)
         rd, skips, inverted, selected, copied = loop_patch(patch, base, engine, flop_nets[skip_run])
-        gated = count_write_patch(patch, base, value, mask, engine, rd, skips, inverted)
-        print(f"derive: engine {engine}: {len(selected)} selects, {copied} copied gates, {gated} count writes gated")
+        gated = count_load_patch(patch, base, value, mask, engine, skips, inverted)
+        print(f"derive: engine {engine}: {len(selected)} selects, {copied} copied gates, {gated} count loads gated")
 
     # the new registers' inputs and any other end that still differs, from
     # the reference's own gates wherever the patched base has no such net
@@ -510,6 +514,12 @@ def main():
         print("  left:", name)
     for key in pins[:20]:
         print("  left:", key)
+    # Fail on a left register of an engine, because the derivation above
+    # covers the engines and a copy of the reference's gates would only hide
+    # a missed net (on run r09 such copies matched two draws and not a third).
+    stray = [name for name in flops if name not in flop_nets and name.startswith("g_column[")]
+    if stray:
+        fail(f"{len(stray)} engine registers differ after the patch: {stray[:4]}")
 
     # nets are matched on two draws of states at once
     states_2 = draw_states(patched, reference, args.width, 2)
