@@ -142,8 +142,9 @@ again and runs ``make signoff-eco``.
 The ECO on the new base
 -----------------------
 
-The ECO script ran on the new base's final database three times; none
-gave an ECO layout that could be signed off.
+The ECO script ran four times on the new base's final database, as built
+by run r09b's flow. The last gives a netlist proved equal to the patched
+RTL that misses the loop's timing.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +174,12 @@ gave an ECO layout that could be signed off.
      -
      -
      -
+   * - r09c (commit e24d835)
+     - each engine's count load gated once with the skip
+     - -32.1 ps (70 ends, engine 1's loop to the level registers)
+     - -16.3 ps
+     - 1,168
+     - proved equal
 
 In e1, the search for engine 2's count write of one level matched engine
 1's block queue clock enable (entry 50), so the patch gated that enable
@@ -182,9 +189,18 @@ in 512 states a level's write can be false throughout, and then any net
 that the drawn states hold constant matches it. The derivation's own third
 draw and the run r07 proof had not met this case on run r06c's base. With
 the wider draw the derivation fails its own check on this base, which
-shows that the e2 patch was taken from too few states as well. The ECO
-logic adds about 165 ps to the loop, and this base leaves 136.6 ps to the
-level registers (run r06c had 172.6 ps), so engine 1 misses by 14.7 ps
-and the threshold swaps exceed the 1% limit. The ECO's whole sign-off run
-on this base was stopped before its sign-off, since its netlist was not
-proved.
+shows that the e2 patch was taken from too few states as well: on this
+base no net carries engine 0's count write of level 1, since repair folded
+that level's decode into the OA21 that forms its load enable, and the
+derivation had copied the reference's gates for 72 engine registers, which
+matched two draws but not a third.
+
+Run r09c gates each engine's count load (execute and a count-load word)
+once with the skip, which is exact because a skip needs a level above 0.
+The derivation now also stops on a target true in fewer than 8 drawn
+states and on any engine register left different after the patch. The
+routed ECO netlist is proved equal to the patched RTL. The ECO logic adds
+about 165 ps to the loop, and this base leaves 136.6 ps to the level
+registers (run r06c had 172.6 ps), so engine 1 misses by 32.1 ps, and the
+threshold swaps on the missing paths take the changed cells over the 1%
+limit. Both are listed in ``signoff/pending`` for the ECO's whole run.
