@@ -107,3 +107,33 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - see the record
      - 77,484
      - ``r08_release.rst``
+   * - r09a
+     - 3
+     - GDS (grid with wide M8), flow check failed
+     - -38.3 (flow, scan inputs)
+     - -284.2
+     - +4.9 fast (flow)
+     - 859 over the adjusted capacity, none over the tracks
+     - 0 (router)
+     - 77,484
+     - ``r09_grid.rst``
+   * - r09b
+     - 3
+     - whole sign-off run of the base from a clean checkout
+     - +18.6 (flow)
+     - 0
+     - +4.9 fast (flow)
+     - 859 over the adjusted capacity, none over the tracks
+     - 0 (router)
+     - 77,484
+     - ``r09_grid.rst``
+   * - r09c
+     - 3, ECO
+     - ECO on the r09b database, whole sign-off run from a clean checkout
+     - -32.1 (flow, engine 1's loop)
+     - -480.5
+     - +4.8 fast (flow)
+     - 
+     - 0 (router)
+     - 77,484
+     - ``r09_grid.rst``

@@ -204,3 +204,9 @@ about 165 ps to the loop, and this base leaves 136.6 ps to the level
 registers (run r06c had 172.6 ps), so engine 1 misses by 32.1 ps, and the
 threshold swaps on the missing paths take the changed cells over the 1%
 limit. Both are listed in ``signoff/pending`` for the ECO's whole run.
+
+Global routing of the base ended 859 tracks over the capacity left by the
+layer adjustments on 806 gcell edges, with free tracks on every edge; the
+tightest place (131% of what detailed routing can fill) is at the south
+end of engine 1's landing SRAM column, where its pins face the channel.
+The router then finished with no violation.
