@@ -139,6 +139,105 @@ The release runs (r09b) start from clean checkouts of commit 23083ee: one
 builds the base and runs ``make signoff-base``, the other builds the base
 again and runs ``make signoff-eco``.
 
+The base's sign-off run
+-----------------------
+
+Run r09b signed off the base from a clean checkout of commit 23083ee
+(``make signoff-base``, with ``--record``). The drop, fed at the chip
+grid's pads, is now within its limit on both rails:
+
+::
+
+  Net              : VDD
+  Total power      : 1.63e-01 W
+  Average IR drop  : 1.44e-03 V
+  Worstcase IR drop: 1.17e-02 V
+  Percentage drop  : 1.67 %
+
+  Net              : VSS
+  Average IR drop  : 2.05e-03 V
+  Worstcase IR drop: 1.37e-02 V
+  Percentage drop  : 1.96 %
+
+The worst points are SRAM supply nodes: VDD at the completion queue
+(67.9, 23.3 um) and VSS at microcode store bank 1 (22.5, 65.5 um). In the
+rows the worst are 11.3 mV on VSS at the axil_clk root buffer by the die's
+west edge, 46 um from the nearest VSS pad, and 9.7 mV on VDD in the first
+rows east of engine 1's landing SRAMs. ``drop_VDD.png`` and ``drop_VSS.png`` map the worst drop of the
+cell pins in each square micron, blue for none and red at 3% (21 mV), made
+by ``scripts/drop_map.py`` from this run's voltage report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r08 (r06c layout)
+     - Run r09b
+   * - drop, VDD / VSS
+     - 15.19% / 27.49%
+     - 1.67% / 1.96%
+   * - setup at SS, hold at FF (sign-off)
+     - +48.4 ps / +0.7 ps
+     - +20.7 ps / +1.9 ps
+   * - setup at SS, hold at FF (flow)
+     - +44.0 ps / +2.9 ps
+     - +18.6 ps / +4.9 ps
+   * - loop to the cache address, level registers, block register (flow)
+     - +182.7 / +172.6 / +237.8 ps
+     - +162.7 / +136.6 / +230.2 ps
+   * - power on the workload
+     - 163.0 mW
+     - 163.5 mW
+   * - hold buffers
+     - 10,581
+     - 10,090
+
+Sign-off's own figures, recorded in ``runs/signoff.csv``: setup slack
++20.7 ps (``desc_data[70]`` to the descriptor queue's incoming data), hold
+slack +1.9 ps, over 147,710 timed ends in both modes at SS and FF, and
+163.5 mW on the workload. The verdict is SIGNOFF PASS.
+
+The run's summary lines:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 122 s
+  PASS  design       14 of 14 items passed, 131 s
+  PASS  structure    7 of 7 items passed, 162 s
+  PASS  placement    4 of 4 items passed, 242 s
+  PASS  grid         7 of 7 items passed, 452 s
+  PASS  equiv        6 of 6 items passed, 1226 s
+  PASS  lvs          7 of 7 items passed, 1310 s
+  PASS  crossings    2 of 2 items passed, 1512 s
+  PASS  bench        12 of 12 items passed, 2133 s
+  PASS  rtl          6 of 6 items passed, 2161 s
+  PASS  electrical   13 of 13 items passed, 2399 s
+  PASS  parasitics   3 of 3 items passed, 2399 s
+  PASS  coverage     3 of 3 items passed, 2401 s
+  PASS  slack        36 of 36 items passed, 2410 s
+  PASS  corners      11 of 11 items passed, 2410 s
+  PASS  macros       19 of 19 items passed, 3241 s
+  PASS  power        4 of 4 items passed, 4711 s
+  PASS  routing      6 of 6 items passed, 5263 s
+  PASS  gatesim      16 of 16 items passed, 5360 s
+  PASS  ir           2 of 2 items passed, 5963 s
+  PASS  exceptions   3 of 3 items passed, 8831 s
+  PASS  constrained  19 of 19 items passed, 8837 s
+  PASS  clocks       16 of 16 items passed, 8837 s
+  PASS  sdc          21 of 21 items passed, 8842 s
+  PASS  mutants      2 of 2 items passed, 9553 s
+  PASS  drc          3 of 3 items passed, 9656 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 56 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dtpack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+
 The ECO on the new base
 -----------------------
 
