@@ -238,6 +238,36 @@ The run's summary lines:
   SIGNOFF PASS dtpack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 
+``make signoff-base`` then wrote the base's hand-off views, and their own
+check passed (``VIEWS PASS``): SPEF at SS and FF with every one of the
+layout's 118,159 nets, Liberty models at SS and FF with all 1,515 ports
+and both clocks, and a LEF with 1,517 pins. The models have no arc to the
+six constant low bits of ``host_req_addr``, which the structure check
+lists among the constant outputs.
+
+The clock trees and hold buffers of the base (``make clock-trees
+hold-classes`` on the same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - clk, registers (33,370)
+     - 444.3 to 503.4 ps, skew 59.1 ps
+     - 257.5 to 306.8 ps, skew 49.4 ps
+   * - clk, SRAMs (21)
+     - 329.1 to 457.6 ps
+     - 221.0 to 286.5 ps
+   * - axil_clk (179)
+     - 460.1 to 463.8 ps
+     - 267.7 to 269.9 ps
+
+Hold buffers number 10,090: 4,130 on functional register paths, 3,858 on
+scan shift paths, 1,800 at SRAM inputs, 174 at the clock crossing, 127 on
+mixed ends and one at a port.
+
 The ECO on the new base
 -----------------------
 
