@@ -339,3 +339,56 @@ layer adjustments on 806 gcell edges, with free tracks on every edge; the
 tightest place (131% of what detailed routing can fill) is at the south
 end of engine 1's landing SRAM column, where its pins face the channel.
 The router then finished with no violation.
+
+The ECO's sign-off run
+----------------------
+
+Run r09c signed off the ECO revision from a clean checkout of commit
+e24d835 (``make signoff-eco``: the base's flow, the ECO layout, its
+equivalence proof, scan flush and count, then sign-off with
+``--record``). The verdict is SIGNOFF FAIL. Setup misses by 5.5 ps at SS
+in engine 1's loop (cache read data to the cache address, 27 ends, 72.6 ps
+in all) and sign-off counts 1,274 changed base cells against 1,126; both
+were listed. The fault test of the 1% count (``eco_moves_too_many``)
+could not run, because its command, the project's count, already fails
+without the fault; that row is listed since. Hold is +1.9 ps, the drop
+1.67% and 1.96%, and DRC, LVS, frozen, equivalence, gate-level runs and
+mutants pass.
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 95 s
+  PASS  structure    7 of 7 items passed, 138 s
+  PASS  placement    4 of 4 items passed, 151 s
+  PASS  design       14 of 14 items passed, 260 s
+  PASS  grid         7 of 7 items passed, 352 s
+  PASS  equiv        6 of 6 items passed, 696 s
+  PASS  frozen       6 of 6 items passed, 870 s
+  PASS  lvs          7 of 7 items passed, 1475 s
+  PASS  electrical   13 of 13 items passed, 3093 s
+  PASS  parasitics   3 of 3 items passed, 3104 s
+  PASS  corners      11 of 11 items passed, 3114 s
+  OPEN  slack        35 of 36 items passed, 3117 s
+  PASS  bench        13 of 13 items passed, 3301 s
+  PASS  coverage     3 of 3 items passed, 3435 s
+  PASS  crossings    2 of 2 items passed, 3590 s
+  PASS  rtl          6 of 6 items passed, 3620 s
+  PASS  power        4 of 4 items passed, 3801 s
+  PASS  macros       19 of 19 items passed, 4298 s
+  PASS  ir           2 of 2 items passed, 4927 s
+  PASS  gatesim      18 of 18 items passed, 5902 s
+  PASS  routing      6 of 6 items passed, 6759 s
+  PASS  exceptions   3 of 3 items passed, 6961 s
+  PASS  constrained  19 of 19 items passed, 6964 s
+  PASS  clocks       16 of 16 items passed, 6964 s
+  PASS  sdc          21 of 21 items passed, 6967 s
+  PASS  mutants      2 of 2 items passed, 8497 s
+  PASS  drc          3 of 3 items passed, 8994 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  OPEN  goals        3 of 5 items passed, 0 s
+  ERROR faults       0 of 1 items passed, 8 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL dtpack_eco (not signed off): 27 passed; failed: faults; open: slack, goals; not applicable: antenna, rebuilt, levels, record
