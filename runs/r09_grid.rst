@@ -392,3 +392,17 @@ mutants pass.
   ERROR faults       0 of 1 items passed, 8 s
   N/A   record       20 figures were written to runs/signoff.csv, not compared
   SIGNOFF FAIL dtpack_eco (not signed off): 27 passed; failed: faults; open: slack, goals; not applicable: antenna, rebuilt, levels, record
+
+Its hand-off views were written after it and passed their own check
+(``VIEWS PASS``, 118,447 nets in each SPEF, 1,515 ports in each model, 1,517
+pins in the LEF). The worst setup items of the two runs, as sign-off gave
+them:
+
+::
+
+  r09b  setup/func/SS: 0.020716 ns (at least 0), desc_data[70] to
+        u_desc_queue.incoming_data[70]$_DFFE_PP_/D
+  r09c  fail setup/func/SS: -0.005507 ns (at least 0),
+        g_column[1].u_engine.u_sequencer.u_cache.u_macro/rd_out[0] to
+        g_column[1].u_engine.u_sequencer.u_cache.u_macro/addr_in[4];
+        27 of 73118 endpoints miss, by 0.07264 ns in all
