@@ -27,6 +27,7 @@ OR3 = "OR3x1_ASAP7_75t_SL"
 AND3 = "AND3x1_ASAP7_75t_SL"
 NOR3 = "NOR3x1_ASAP7_75t_SL"
 NAND3 = "NAND3x1_ASAP7_75t_SL"
+NAND3_STRONG = "NAND3x2_ASAP7_75t_SL"
 NOR2 = "NOR2x1_ASAP7_75t_SL"
 NOR2_STRONG = "NOR2x2_ASAP7_75t_SL"
 NOR3_STRONG = "NOR3x2_ASAP7_75t_SL"
@@ -40,7 +41,8 @@ SELECT = "AO22x1_ASAP7_75t_SL"
 SELECT_STRONG = "AO22x2_ASAP7_75t_SL"
 TIE_LOW = "TIELOx1_ASAP7_75t_SL"
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
-COPIES = 4
+COPIES = 6
+SELECT_LOADS = 8
 
 
 def fail(message):
@@ -114,18 +116,24 @@ def register(netlist, prefix, pattern):
 
 def skip_logic(patch, rd, skip_run_qn, engine):
     # The count field meets the word's other terms only at the last gate, so
-    # that the skip comes four gates after the cache's read data.
+    # that the skip comes four gates after the cache's read data. Every gate
+    # of the tree has the stronger drive, and the last two stages come in
+    # three and six copies, so that no copy drives more than four gates (in
+    # attempt r09b-e5 a single word term drove eight and each skip copy up to
+    # seven).
     label = f"e{engine}_skip"
-    groups = [patch.add(NOR3, {"A": rd[b], "B": rd[b + 1], "C": rd[b + 2]}, label) for b in range(0, COUNT_BITS, 3)]
-    nonzero = [patch.add(NAND3, {"A": groups[g], "B": groups[g + 1], "C": groups[g + 2]}, label) for g in range(0, 9, 3)]
-    level_zero = patch.add(NOR3, {"A": rd[LEVEL], "B": rd[LEVEL + 1], "C": rd[LEVEL + 2]}, label)
-    armed = patch.add(NOR2, {"A": rd[KIND + 1], "B": skip_run_qn}, label)
-    not_count_load = patch.add(NAND2, {"A": armed, "B": rd[KIND]}, label)
-    word = patch.add(NOR2_STRONG, {"A": level_zero, "B": not_count_load}, label)
+    groups = [patch.add(NOR3_STRONG, {"A": rd[b], "B": rd[b + 1], "C": rd[b + 2]}, label)
+              for b in range(0, COUNT_BITS, 3)]
+    nonzero = [patch.add(NAND3_STRONG, {"A": groups[g], "B": groups[g + 1], "C": groups[g + 2]}, label)
+               for g in range(0, 9, 3)]
+    level_zero = patch.add(NOR3_STRONG, {"A": rd[LEVEL], "B": rd[LEVEL + 1], "C": rd[LEVEL + 2]}, label)
+    armed = patch.add(NOR2_STRONG, {"A": rd[KIND + 1], "B": skip_run_qn}, label)
+    not_count_load = patch.add(NAND2_STRONG, {"A": armed, "B": rd[KIND]}, label)
+    words = [patch.add(NOR2_STRONG, {"A": level_zero, "B": not_count_load}, label) for _ in range(3)]
+    zeros = [patch.add(NOR3_STRONG, {"A": nonzero[0], "B": nonzero[1], "C": nonzero[2]}, label) for _ in range(3)]
     skips, inverted = [], []
-    zeros = [patch.add(NOR3_STRONG, {"A": nonzero[0], "B": nonzero[1], "C": nonzero[2]}, label) for _ in range(2)]
     for copy in range(COPIES):
-        zero = zeros[copy % 2]
+        zero, word = zeros[copy % 3], words[copy % 3]
         skips.append(patch.add(AND2_STRONG, {"A": zero, "B": word}, label))
         inverted.append(patch.add(NAND2_STRONG, {"A": zero, "B": word}, label))
     level_nonzero = patch.add(INV, {"A": level_zero}, label)
@@ -236,17 +244,24 @@ def loop_patch(patch, base, engine, skip_run_qn):
         copies[net] = patch.add(base.insts[inst][0], inputs, f"e{engine}_copy", output_pin=pin)
         return copies[net]
 
-    for index, net in enumerate(sorted(selected)):
+    # one select for every eight loads of a selected net, of the stronger drive
+    # for two or more: in attempt r09b-e5 a select that drove sixteen loads
+    # took 89 ps on the loop, and in r09b-e6 one of the weaker drive took 58 ps
+    # with three
+    choice = 0
+    for net in sorted(selected):
         loads = list(base.loads.get(net, []))
         other = copy_of(net, whole=True)
-        choice = index % COPIES
-        master = SELECT_STRONG if len(loads) > 4 else SELECT
-        out = patch.add(master, {"A1": skips[choice], "A2": other, "B1": inverted[choice], "B2": net},
-                        f"e{engine}_select")
-        for inst, pin in loads:
-            if inst.startswith("<"):
-                fail(f"selected net {net} reaches a port")
-            patch.move(inst, pin, out)
+        for first in range(0, len(loads), SELECT_LOADS):
+            share = loads[first:first + SELECT_LOADS]
+            master = SELECT_STRONG if len(share) > 1 else SELECT
+            out = patch.add(master, {"A1": skips[choice], "A2": other, "B1": inverted[choice], "B2": net},
+                            f"e{engine}_select")
+            choice = (choice + 1) % COPIES
+            for inst, pin in share:
+                if inst.startswith("<"):
+                    fail(f"selected net {net} reaches a port")
+                patch.move(inst, pin, out)
     return rd, skips, inverted, selected, len(copies)
 
 

@@ -166,7 +166,11 @@ foreach move $patch_moves {
 }
 puts "eco: [llength $added] cells added, [llength $patch_moves] pins moved"
 
-# the centre of the placed cells that share a net with an instance
+# The centre of the placed drivers of an instance's inputs and the placed
+# loads of its outputs. The other loads of an input net may lie anywhere: a
+# cache read bit reaches 27 registers across its engine, and with them in the
+# centre (run r09c) the count field's first gates sat up to 54 um from the
+# cache pins, which put 67 ps of wire on the loop.
 proc neighbor_centre {inst} {
   set xs {}
   set ys {}
@@ -175,9 +179,10 @@ proc neighbor_centre {inst} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set output [$iterm isOutputSignal]
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || ![$peer isPlaced]} {
+      if {$peer eq $inst || ![$peer isPlaced] || !$output && ![$other isOutputSignal]} {
         continue
       }
       lassign [$other getAvgXY] found x y
@@ -485,7 +490,11 @@ write_spef $out/round_1.spef
 
 # Second round on the extracted wires: logic cells of the base on the paths
 # that miss setup take the faster threshold of the same footprint, which
-# needs no new wires. Clock, register, hold and tie cells keep theirs.
+# needs no new wires. Clock, register, hold and tie cells keep theirs. A path
+# within 15 ps of the clock counts as missing: on run r09c the flow's
+# extraction and sign-off's differed by 11 ps at the cache address (-16.3
+# against -5.5 ps), and in attempt r09b-e7 the swaps stopped at +3.5 ps.
+set setup_margin 15 ;# ps, the libraries' time unit
 foreach corner {slow fast} {
   read_spef -corner $corner $out/round_1.spef
 }
@@ -494,7 +503,7 @@ unset_dont_touch [get_nets *]
 set swapped [dict create]
 for {set round 0} {$round < 4} {incr round} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 2000 \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 2000 \
     -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
@@ -574,7 +583,7 @@ proc net_width {net} {
 global_route -start_incremental
 set resized {}
 for {set round 0} {$round < 2} {incr round} {
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 2000 \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 2000 \
     -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
