@@ -196,7 +196,9 @@ The plan of the ECO (skipping a zero-count loop) was read for failing cases
 by a reviewer who had no part in it, with the requirements and the
 specification. Each finding is answered in the plan; the table gives the
 case, its severity, the answer and what covers it. Rows that name the layout
-ECO are covered by its run record (run r07) and the ECO's sign-off.
+ECO are covered by its run records (runs r07 and r10) and the ECO's
+sign-off. On run r09b's base the selects stand ahead of the exit decision,
+not after it as E1 planned; run r10's record gives the cause and the timing.
 
 .. list-table::
    :header-rows: 1

@@ -137,3 +137,23 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0 (router)
      - 77,484
      - ``r09_grid.rst``
+   * - r10a
+     - 3
+     - release run of the base from a clean checkout (equal to r09b)
+     - +18.6 (flow)
+     - 0
+     - +4.9 fast (flow)
+     - 859 over the adjusted capacity, none over the tracks
+     - 0 (router)
+     - 77,484
+     - ``r10_eco.rst``
+   * - r10b
+     - 3, ECO
+     - ECO on the r10a database, release run from a clean checkout
+     - +14.4 (flow, engine 1's loop)
+     - 0
+     - +4.8 fast (flow)
+     - 
+     - 0 (router)
+     - 77,484
+     - ``r10_eco.rst``
