@@ -135,7 +135,7 @@ windows, mutants 30 of 30 and 20 of 20.
   SIGNOFF PASS dtpack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 Run r10b built the same base, then the ECO on its final database. The ECO
-layout reproduced attempt r09b-e9 line for line (flow setup +14.4 ps, cache
+layout reproduced attempt r09b-e9 with the same figures (flow setup +14.4 ps, cache
 address +31.1 ps, 282 threshold swaps and 24 sizings); the ECO netlist was
 proved equal to the patched RTL, its scan flush passed through all 32
 chains, and the project's count read 294 of 1,126. Sign-off's figures,
