@@ -356,9 +356,34 @@ Landing buffer and byte packer
 
 Responses come back in request order for each tag, one 64-byte line each, and
 are written into the landing array at the next slot. The packer reads each
-line once into a pair of registers (current and next line), so a crossing
-block is taken from both. The response write wins over the packer's read in
-the single-port array.
+line once into a chain of three line registers (current, next and ahead), so
+a crossing block is taken from current and next. A read is issued
+while at least one line has landed, no read is pending (from the read's
+cycle until its data returns in the next one) and the ahead register is
+free. Returning data goes to the first register in the order next, ahead
+that is free after the packer's step in the same cycle. At a step the next
+line moves to current and the ahead line, if any, to next, so the three
+registers always hold consecutive slots.
+
+The array has a single port. The packer's read wins over a response write,
+and the response then waits in a 64-byte stage register. The stage is written
+into the array in the first cycle without a read, and a response that arrives
+then takes the stage's place. A response that meets a full stage while the
+packer wants a read pushes the staged line into the array, and the read waits
+for a cycle without a response. The stage holds exactly one line, so the array still receives the
+lines in slot order, and a staged line is not counted as landed until it is
+written.
+
+The two registers keep the packer reading through a short run of responses.
+In a longer run the stage stays full and the reads wait, so the packer stalls
+once its three lines (12 cycles of 16-byte blocks) are used up.
+Because a host returns each tag's responses in order, one late line holds
+back those behind it, which then arrive back to back. With the response write
+first and no read-ahead, such runs took reads from the packer, which at 16
+bytes per cycle has no cycle to make them up. Over 32 descriptors of 4 KiB on
+each engine with latencies spread from 1 to 237 cycles, the rate was 14.9 of
+16 bytes per engine per cycle without either register, 15.7 with the stage
+alone, 15.6 with the ahead register alone and 15.9 with both (run r11).
 
 The packer extracts up to 16 bytes per cycle: several blocks of a record at
 once when they are contiguous (spacing equal to length), otherwise one block.
@@ -446,11 +471,11 @@ slots keep one line every *T* cycles while *L* + 15 + *T* is no more than
 * Contiguous 16-byte blocks use a line every four cycles, which allows
   63 x 4 - 15 = 237 cycles. This sets the contract. At the contracted latency
   they must reach 99% of 16 bytes per engine per cycle. Six such engines would
-  need 1.5 lines per cycle and are limited by the host bus (one line per
-  cycle) first.
+  need 1.5 lines per cycle and would be limited by the host bus (one line
+  per cycle) first.
 * Dense 8-byte elements at an 8-byte stride use every byte of each line and a
-  line every eight cycles, which allows 489 cycles. Six engines pack 48 bytes
-  per cycle, and the goal is 99% of 8 bytes per engine per cycle.
+  line every eight cycles, which allows 489 cycles. The three engines pack 24
+  bytes per cycle, and the goal is 99% of 8 bytes per engine per cycle.
 * One block per line needs a write and a read per line in the single-port
   landing array, so a lone engine runs at no more than one block every two
   cycles, and at the contracted latency at about 64 / (237 + 17) = 0.25 block
@@ -460,12 +485,28 @@ The packer extracts up to 16 bytes per cycle. Dense 8-byte data needs half of
 that, which leaves the rest for the cycles lost to response writes and flit
 reads. Contiguous 16-byte blocks need all of it. A flit that an extract fills
 exactly is therefore written in the same cycle while the active record still
-has bytes, and the next line is read while the current one is in use.
-The response write still wins over that read, so responses of one engine that
-arrive back to back delay its reads, and at 16 bytes per cycle the packer
-cannot make up the lost cycles. The full rate for 16-byte blocks therefore
-also needs the responses of an engine to come back at about the pace of its
-requests, as they do at a steady latency.
+has bytes, and the next two lines are read while the current one is in use.
+
+The stage register delays a response only in a cycle in which the packer
+reads an earlier line, and writes it within two cycles, while the packer
+still has that earlier line to use. The line that the packer waits for is
+never staged, since no read can then be issued. The slot count above, and
+with it the 237-cycle contract, therefore stand as before. A slot is still
+given back when the packer steps past its line, so a line held in the ahead
+register keeps its slot.
+
+When host latencies are spread over the contract, how far the requests run
+ahead of the packer is set by the latency of the first response and grows
+only while the packer waits. The sequencer also emits at most one block per
+cycle, which is the packer's rate for 16-byte blocks, so requests never gain
+on the packer otherwise. The rate for such traffic is therefore a sustained
+rate, measured over a transfer that is long against 237 cycles (32
+descriptors of 4 KiB on each engine, each latency drawn uniformly from 1 to
+237 cycles, the middle three quarters of the bytes). It must reach 99% of 16
+bytes per engine per cycle, as at the steady contracted latency. A latency
+sequence chosen against the engine can miss this, because the lead never
+shrinks and a wait is paid once: a first response after one cycle and a
+later one after 237 cycles stall the packer about 230 cycles in one transfer.
 
 Cycle timing
 ------------
@@ -555,7 +596,8 @@ Arbitration and conflicts
      - leaves the FIFO only while the completion queue reports space; an empty
        marker also waits while an accepted last flit posts its completion
    * - landing array
-     - the response write first, the packer's read waits
+     - the packer's read first, the response waits in the stage register;
+       a response that meets a full stage writes the stage, and the read waits
    * - output array
      - the packer's write first, the flit read waits
 
@@ -696,6 +738,12 @@ reset"), after the first full pass through routing and sign-off. The outline
 is fixed with it and is never grown: die 594.810 x 135.540 um (die area
 80,620.5 um2), core 590.490 x 131.220 um. A later RTL change needs a reason
 from a report, a review or a failing test.
+
+Release 1.1 changes the landing buffer and the byte packer after the freeze.
+The reason is a failing run: contiguous 16-byte blocks with host latencies
+spread from 1 to 237 cycles reached 14.9 bytes per engine per cycle against
+the goal of 15.84, because back-to-back responses took the landing array from
+the packer's reads. The outline and the floorplan are unchanged.
 
 Power uses M1 and M2 rails with via stacks to M7 straps every 2.7 um, M8
 straps 1.6 um wide every 2.7 um, M9 straps 1.6 um wide every 5.4 um (the
