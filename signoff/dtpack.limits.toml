@@ -89,6 +89,18 @@ figure = "pack_bytes_per_engine_cycle"
 value = "bench_pack_bytes_per_cycle / bench_engines"
 min = 7.92
 
+# one 16-byte block per cycle per engine, host latency at the contract
+[[goal]]
+figure = "pack16_bytes_per_engine_cycle"
+value = "bench_pack16_bytes_per_cycle / bench_engines"
+min = 15.84
+
+# the same with host latencies spread over the contract, responses in order
+[[goal]]
+figure = "pack16_spread_bytes_per_engine_cycle"
+value = "bench_pack16_spread_bytes_per_cycle / bench_engines"
+min = 15.84
+
 # outline fixed at RTL freeze: die 594.810 x 135.540 um at 56% utilization,
 # never grown
 [[goal]]
