@@ -1417,6 +1417,8 @@ package dtpack_model_pkg;
     int fill_pointer, read_pointer, landed;
     bit line_valid;
     bit [511:0] line_data;
+    bit stage_full;
+    bit [511:0] stage_data;
 
     // byte packer
     bit active, step;
@@ -1424,8 +1426,8 @@ package dtpack_model_pkg;
     bit [3:0] length;
     bit [6:0] spacing, remaining;
     bit crossing, message_end, empty;
-    bit [511:0] current_line, next_line;
-    bit next_valid, read_pending, slot_release;
+    bit [511:0] current_line, next_line, ahead_line;
+    bit next_valid, ahead_valid, read_pending, slot_release;
     bit extract_valid;
     bit [127:0] extract_data;
     bit [4:0] extract_count, extract_skip;
@@ -1499,7 +1501,7 @@ package dtpack_model_pkg;
       bit step_alone, step_after, load, step_at_load, stepping;
       bit [4:0] size, most, bytes;
       bit [6:0] take;
-      bit read_issue;
+      bit read_issue, array_write, stage_load, next_load, ahead_load;
       record_t r;
       bit have_record = records.size() != 0;
       bit [4:0] left;
@@ -1569,7 +1571,11 @@ package dtpack_model_pkg;
       load = have_record && (!active || last_extract);
       step_at_load = load && r.step && next_valid && !step_after;
       stepping = step_alone || step_after || step_at_load;
-      read_issue = !next_valid && !read_pending && landed != 0 && !rsp_hit;
+      read_issue = !(next_valid && ahead_valid) && !read_pending && landed != 0 && !(stage_full && rsp_hit);
+      next_load = (stepping && ahead_valid) || (line_valid && (!next_valid || (stepping && !ahead_valid)));
+      ahead_load = line_valid && next_valid && (!stepping || ahead_valid);
+      array_write = stage_full ? !read_issue : rsp_hit && !read_issue;
+      stage_load = rsp_hit && (stage_full || read_issue);
 
       // output buffer
       read = stored != 0 && !flit_write && (announced - int'(flit_grant)) < 2;
@@ -1686,9 +1692,10 @@ package dtpack_model_pkg;
         remaining = remaining - take;
       end
       if (stepping) current_line = next_line;
-      if (line_valid) next_line = line_data;
+      if (next_load) next_line = ahead_valid ? ahead_line : line_data;
+      if (ahead_load) ahead_line = line_data;
       if (rst) begin
-        {active, step, fill, extract_valid, next_valid, read_pending, slot_release} = '0;
+        {active, step, fill, extract_valid, next_valid, ahead_valid, read_pending, slot_release} = '0;
       end else begin
         if (load) begin
           active = 1;
@@ -1702,22 +1709,28 @@ package dtpack_model_pkg;
         extract_valid = extract || (extract_valid && !consume);
         if (read_issue) read_pending = 1;
         else if (line_valid) read_pending = 0;
-        if (line_valid) next_valid = 1;
+        if (next_load) next_valid = 1;
         else if (stepping) next_valid = 0;
+        if (ahead_load) ahead_valid = 1;
+        else if (stepping) ahead_valid = 0;
         slot_release = stepping;
       end
 
-      // landing buffer, the response write first
-      if (rsp_hit) landing[fill_pointer] = rsp.data;
+      // landing buffer, the packer's read first; a response that meets it
+      // waits in the stage register
+      if (array_write) landing[fill_pointer] = stage_full ? stage_data : rsp.data;
       else if (read_issue) line_data = landing[read_pointer];
+      if (stage_load) stage_data = rsp.data;
       if (rst) begin
         {fill_pointer, read_pointer, landed} = '0;
         line_valid = 0;
+        stage_full = 0;
       end else begin
-        fill_pointer = (fill_pointer + int'(rsp_hit)) % SLOTS;
+        fill_pointer = (fill_pointer + int'(array_write)) % SLOTS;
         read_pointer = (read_pointer + int'(read_issue)) % SLOTS;
-        landed += int'(rsp_hit) - int'(read_issue);
+        landed += int'(array_write) - int'(read_issue);
         line_valid = read_issue;
+        stage_full = stage_load || (stage_full && read_issue);
       end
 
       // block queue and coalescer

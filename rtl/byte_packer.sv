@@ -42,6 +42,10 @@ module byte_packer (
   logic [511:0] current_line;
   logic [511:0] next_line;
   logic         next_valid;
+  logic [511:0] ahead_line;
+  logic         ahead_valid;
+  logic         next_load;
+  logic         ahead_load;
   logic         read_pending;
 
   // extract stage
@@ -134,12 +138,17 @@ module byte_packer (
     end
   end
 
-  // line registers, each line read from the array once
-  assign line_read_want = ~next_valid & ~read_pending;
+  // line registers, each line read from the array once. The ahead line is
+  // read while the next line waits, so that a read that a response write
+  // delays costs no extract
+  assign line_read_want = ~(next_valid & ahead_valid) & ~read_pending;
+  assign next_load = (stepping & ahead_valid) | (line_read_valid & (~next_valid | (stepping & ~ahead_valid)));
+  assign ahead_load = line_read_valid & next_valid & (~stepping | ahead_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid <= 1'b0;
+      ahead_valid <= 1'b0;
       read_pending <= 1'b0;
       slot_release <= 1'b0;
     end else begin
@@ -148,10 +157,15 @@ module byte_packer (
       end else if (line_read_valid) begin
         read_pending <= 1'b0;
       end
-      if (line_read_valid) begin
+      if (next_load) begin
         next_valid <= 1'b1;
       end else if (stepping) begin
         next_valid <= 1'b0;
+      end
+      if (ahead_load) begin
+        ahead_valid <= 1'b1;
+      end else if (stepping) begin
+        ahead_valid <= 1'b0;
       end
       slot_release <= stepping;
     end
@@ -169,9 +183,18 @@ module byte_packer (
 
   clock_gate u_next_gate (
     .clk(clk),
-    .enable(line_read_valid),
+    .enable(next_load),
     .test_enable(scan_en),
     .gated_clk(next_clk)
+  );
+
+  logic ahead_clk;
+
+  clock_gate u_ahead_gate (
+    .clk(clk),
+    .enable(ahead_load),
+    .test_enable(scan_en),
+    .gated_clk(ahead_clk)
   );
 
   always_ff @(posedge current_clk) begin
@@ -179,7 +202,11 @@ module byte_packer (
   end
 
   always_ff @(posedge next_clk) begin
-    next_line <= line_read_data;
+    next_line <= ahead_valid ? ahead_line : line_read_data;
+  end
+
+  always_ff @(posedge ahead_clk) begin
+    ahead_line <= line_read_data;
   end
 
   // extraction, up to 16 bytes from the current line and the head of the next

@@ -17,8 +17,17 @@ module landing_buffer
   logic [SLOT_BITS-1:0] read_pointer;
   logic [SLOT_BITS:0]   landed;
 
-  // the response write wins over the packer's read
-  assign read_issue = read_want & (landed != '0) & ~rsp_hit;
+  // the packer's read wins over a response, which then waits in the stage
+  // register and is written in the next cycle without a read. A response that
+  // meets a full stage pushes the staged line into the array, and the read waits
+  logic         stage_full;
+  logic [511:0] stage_data;
+  logic         stage_load;
+  logic         array_write;
+
+  assign read_issue = read_want & (landed != '0) & ~(stage_full & rsp_hit);
+  assign array_write = stage_full ? ~read_issue : rsp_hit & ~read_issue;
+  assign stage_load = rsp_hit & (stage_full | read_issue);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -26,13 +35,13 @@ module landing_buffer
       read_pointer <= '0;
       landed <= '0;
     end else begin
-      if (rsp_hit) begin
+      if (array_write) begin
         fill_pointer <= fill_pointer + 1'b1;
       end
       if (read_issue) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      landed <= landed + (SLOT_BITS+1)'(rsp_hit) - (SLOT_BITS+1)'(read_issue);
+      landed <= landed + (SLOT_BITS+1)'(array_write) - (SLOT_BITS+1)'(read_issue);
     end
   end
 
@@ -42,15 +51,26 @@ module landing_buffer
   logic                 array_we;
   logic [SLOT_BITS-1:0] array_address;
 
-  assign array_ce = rsp_hit | read_issue;
-  assign array_we = rsp_hit;
-  assign array_address = rsp_hit ? fill_pointer : read_pointer;
+  logic [511:0] array_wdata;
+
+  assign array_ce = array_write | read_issue;
+  assign array_we = array_write;
+  assign array_address = array_write ? fill_pointer : read_pointer;
+  assign array_wdata = stage_full ? stage_data : rsp_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
+      stage_full <= 1'b0;
     end else begin
       read_valid <= read_issue;
+      stage_full <= stage_load | (stage_full & read_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_data <= rsp_data;
     end
   end
 
@@ -59,7 +79,7 @@ module landing_buffer
     .ce(array_ce),
     .we(array_we),
     .addr(array_address),
-    .wdata(rsp_data[255:0]),
+    .wdata(array_wdata[255:0]),
     .rdata(read_data[255:0])
   );
 
@@ -68,7 +88,7 @@ module landing_buffer
     .ce(array_ce),
     .we(array_we),
     .addr(array_address),
-    .wdata(rsp_data[511:256]),
+    .wdata(array_wdata[511:256]),
     .rdata(read_data[511:256])
   );
 
