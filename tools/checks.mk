@@ -1,6 +1,11 @@
 # four-state reset check
 XCHECK_SIM = poppy sim --threads 4 --build-threads 4 $(XCHECK_SOURCES) --top xcheck_tb --seed 1
 
+# random start: the design in two states, its flops drawn with the seed given
+random_start_sim = poppy sim --threads 4 --build-threads 4 --two-state=random:$(1) --two-state-module dtpack \
+  $(RANDOM_START_SOURCES) --top dtpack_tb --seed 1
+SIM_ERROR_LINES = ^ERROR:
+
 # equivalence: the synthesis script again for its hints, the reference and the
 # proof. eqcheck refuses paths through links and inputs in its own folder, so
 # it runs in the real build/equiv with its inputs in the folders below.
