@@ -171,6 +171,9 @@ module byte_packer (
     end
   end
 
+  // read data always finds a free line register
+  assert property (@(posedge clk) disable iff (rst) line_read_valid |-> !(next_valid && ahead_valid) || stepping);
+
   logic current_clk;
   logic next_clk;
 

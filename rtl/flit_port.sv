@@ -231,10 +231,7 @@ module flit_port import dtpack_pkg::*; #(
 
   assign taken_unused = ^taken_word[575:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(west_valid && east_valid));
-    end
-  end
+  // off from the first edge of a reset on, power-up included
+  assert property (@(posedge clk) disable iff (rst) !(west_valid && east_valid));
 
 endmodule

@@ -74,6 +74,10 @@ module landing_buffer
     end
   end
 
+  // the stage never holds a line through a cycle with neither a read nor a
+  // response
+  assert property (@(posedge clk) disable iff (rst) stage_full && !read_issue && !rsp_hit |=> !stage_full);
+
   sram_64x256 u_array_low (
     .clk(clk),
     .ce(array_ce),
