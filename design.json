@@ -75,7 +75,10 @@
       "+test=axil_reset",
       "+test=registers",
       "+test=review",
-      "+test=pack16"
+      "+test=pack16",
+      "+test=pack16 +latency_min=1 +per_engine=32",
+      "+test=count_bits",
+      "+test=copy_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,6 +78,9 @@
       "+test=registers",
       "+test=review",
       "+test=pack16",
+      "+test=pack16 +latency_min=1 +per_engine=32",
+      "+test=count_bits",
+      "+test=copy_order",
       "+test=eco"
     ]
   },

@@ -19,10 +19,10 @@
      end
 -    source.type_map(base, longint'(count), map);
 +    source.type_map(base, longint'(count), map, skip);
-     if (map.size() != c.prediction.blocks.size())
-       fail($sformatf("type map of %s has %0d blocks, its program emits %0d", source.name, map.size(),
-                      c.prediction.blocks.size()));
-@@ -907,7 +908,7 @@
+     take_map(c, map);
+     m.candidates.push_back(c);
+   endfunction
+@@ -1058,7 +1059,7 @@
      reg_expect(REG_DESC_LEVEL, 0);
      reg_expect(REG_CPL_LEVEL, 0);
      reg_expect(REG_DONE_COUNT, 32'(completions_since_reset));
@@ -31,7 +31,7 @@
    endtask
  
    function automatic void set_latency(int minimum, int maximum);
-@@ -1491,15 +1492,16 @@
+@@ -1642,15 +1643,16 @@
      reg_expect(REG_CONFIG, 32'(engines));
      reg_expect(REG_CONTROL, 0);
      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -53,8 +53,8 @@
      check_idle();
  
      // read-only and unmapped addresses
-@@ -1778,6 +1780,8 @@
-     end
+@@ -2098,6 +2100,8 @@
+     $display("FIGURE cycles %0d", cycle - start);
    endtask
  
 +`include "eco_tests.svh"
@@ -62,10 +62,10 @@
    // sequence
  
    initial begin : main
-@@ -1802,7 +1806,11 @@
-       "registers": test_registers();
-       "review": test_review();
+@@ -2124,7 +2128,11 @@
        "pack16": test_pack16();
+       "count_bits": test_count_bits();
+       "copy_order": test_copy_order();
 -      default: fail($sformatf("unknown test %s", test_name));
 +      default: begin
 +        bit known;

@@ -251,16 +251,42 @@ module dtpack_tb;
       return;
     end
     source.type_map(base, longint'(count), map);
+    take_map(c, map);
+    m.candidates.push_back(c);
+  endfunction
+
+  // the reference bytes of a candidate, from a type map that its program must agree with
+  function automatic void take_map(Candidate c, block_t map[$]);
+    string name = c.source.name;
     if (map.size() != c.prediction.blocks.size())
-      fail($sformatf("type map of %s has %0d blocks, its program emits %0d", source.name, map.size(),
+      fail($sformatf("type map of %s has %0d blocks, its program emits %0d", name, map.size(),
                      c.prediction.blocks.size()));
     foreach (map[i]) begin
       if (map[i].address !== c.prediction.blocks[i].address || map[i].length != c.prediction.blocks[i].length)
-        fail($sformatf("type map of %s: block %0d is %h+%0d, its program emits %h+%0d", source.name, i,
+        fail($sformatf("type map of %s: block %0d is %h+%0d, its program emits %h+%0d", name, i,
                        map[i].address, map[i].length, c.prediction.blocks[i].address, c.prediction.blocks[i].length));
       for (int k = 0; k < map[i].length; k++) c.reference.push_back(host_byte(map[i].address + address_t'(k)));
     end
+  endfunction
+
+  // a program written word by word, with the type map that its test derives
+  function automatic MessageRecord make_listed_message(Datatype source, address_t base, logic [31:0] count,
+                                                      block_t map[$], string label);
+    MessageRecord m = new();
+    Candidate c = new();
+    Sequencer sequencer = new();
+    if (next_id > 16'hFFFF) fail("bench: message identifiers exhausted");
+    if (count == 0) fail($sformatf("bench: %s sent with a count of zero", source.name));
+    m.id = next_id++;
+    m.label = label;
+    m.descriptor = descriptor(base, count, source.store_address, source.last(), m.id);
+    c.source = source;
+    c.prediction = sequencer.run(source.words, base, count);
+    if (c.prediction.error != "") fail($sformatf("model: %s: %s", source.name, c.prediction.error));
+    take_map(c, map);
     m.candidates.push_back(c);
+    messages[m.id] = m;
+    return m;
   endfunction
 
   function automatic MessageRecord make_message(Datatype source, address_t base, logic [31:0] count, string label,
@@ -508,7 +534,132 @@ module dtpack_tb;
     in.arvalid = s_axil_arvalid;
     in.araddr = s_axil_araddr;
     in.rready = s_axil_rready;
+    note_count_loads();
+    note_copy_reads();
     model.clock(in);
+    check_count_loads();
+    check_copy_reads();
+  endfunction
+
+  // count loads that the model executes on levels 1 to 7, tallied by the bits
+  // that the level's count register holds after the edge
+
+  bit count_watch = 1'b0;
+  bit count_loading[8];
+  int count_level[8];
+  logic [26:0] count_loaded[8];
+  int held_one[LEVELS][COUNT_HI+1];
+  int held_zero[LEVELS][COUNT_HI+1];
+
+  function automatic void note_count_loads();
+    if (!count_watch) return;
+    for (int e = 0; e < engines; e++) begin
+      EngineModel unit = model.engine[e];
+      word_t w = unit.word;
+      count_loading[e] = !model.rst && unit.running && !unit.stop && w[KIND_HI:KIND_LO] == KIND_COUNT;
+      count_level[e] = int'(w[LEVEL_HI:LEVEL_LO]);
+      count_loaded[e] = w[COUNT_HI:COUNT_LO];
+    end
+  endfunction
+
+  function automatic void check_count_loads();
+    if (!count_watch) return;
+    for (int e = 0; e < engines; e++) begin
+      int level = count_level[e];
+      logic [31:0] held;
+      if (!count_loading[e] || level == 0) continue;
+      held = model.engine[e].count[level];
+      if (held !== 32'(count_loaded[e]))
+        fail($sformatf("model: engine %0d holds %h on level %0d after a count load of %h", e, held, level,
+                       count_loaded[e]));
+      for (int k = 0; k <= COUNT_HI; k++) begin
+        if (held[k]) held_one[level][k]++;
+        else held_zero[level][k]++;
+      end
+    end
+  endfunction
+
+  // copy reads as the model's store grants them, against the interface's
+  // order: none while the register file has the store, else the first
+  // requesting engine after the last one granted, from engine 0 after rst_n.
+  // a store write restarts every copy in progress that covers the word from
+  // index 0, and every other read takes the next index
+
+  bit copy_watch = 1'b0;
+  bit copy_reset;
+  bit copy_store_access;
+  bit copy_store_write;
+  bit copy_requesting[8];
+  bit copy_starting[8];
+  bit copy_covered[8];
+  bit copy_restarted[8];
+  int copy_next_index[8];
+  int copy_last_granted = 0;
+  longint copy_grants = 0;
+  longint copy_contested = 0;
+  longint copy_all_engines = 0;
+  longint copy_restarts = 0;
+  longint copies_finished = 0;
+
+  function automatic void note_copy_reads();
+    if (!copy_watch) return;
+    copy_reset = model.rst;
+    copy_store_access = model.registers.store_valid;
+    copy_store_write = model.registers.store_valid && model.registers.store_write;
+    for (int e = 0; e < engines; e++) begin
+      bit [9:0] offset = model.registers.store_word - model.store.base[e];
+      copy_requesting[e] = model.store.running[e] && model.store.request_seen[e];
+      copy_starting[e] = model.store.request_seen[e] && !model.store.request_before[e];
+      copy_covered[e] = model.store.running[e] && offset[9:8] == 0 && offset[7:0] <= model.store.last[e];
+    end
+  endfunction
+
+  function automatic void check_copy_reads();
+    int requesting = 0;
+    int expected = -1;
+    int granted;
+    if (!copy_watch) return;
+    if (copy_reset) begin
+      copy_last_granted = engines - 1;
+      foreach (copy_next_index[e]) copy_next_index[e] = 0;
+      foreach (copy_restarted[e]) copy_restarted[e] = 1'b0;
+      return;
+    end
+    for (int step = 1; step <= engines; step++) begin
+      int e = (copy_last_granted + step) % engines;
+      if (copy_requesting[e]) begin
+        requesting++;
+        if (expected < 0) expected = e;
+      end
+    end
+    if (copy_store_access) expected = -1;
+    granted = model.store.read_copy ? int'(model.store.read_engine) : -1;
+    if (granted != expected)
+      fail($sformatf("copy read granted to engine %0d, the order gives %0d (last granted %0d, %0d requesting, store access %b)",
+                     granted, expected, copy_last_granted, requesting, copy_store_access));
+    if (granted >= 0) begin
+      if (int'(model.store.read_index) != copy_next_index[granted])
+        fail($sformatf("copy read of engine %0d at index %0d, expected index %0d", granted, model.store.read_index,
+                       copy_next_index[granted]));
+      copy_grants++;
+      if (requesting > 1) copy_contested++;
+      if (requesting == engines) copy_all_engines++;
+      if (copy_restarted[granted]) copy_restarts++;
+      copy_restarted[granted] = 1'b0;
+      copy_next_index[granted]++;
+      if (model.store.read_last) begin
+        copies_finished++;
+        copy_next_index[granted] = 0;
+      end
+      copy_last_granted = granted;
+    end
+    for (int e = 0; e < engines; e++) begin
+      if (copy_starting[e]) copy_next_index[e] = 0;
+      if (copy_store_write && copy_covered[e]) begin
+        copy_restarted[e] = copy_next_index[e] > 0;
+        copy_next_index[e] = 0;
+      end
+    end
   endfunction
 
   // a core reset drops the messages in flight and the host's reads
@@ -1724,6 +1875,9 @@ module dtpack_tb;
 
   // contiguous 16-byte blocks on every engine at the contracted host latency.
   // +latency, +latency_min and +block give the other rows of the latency table
+  // and +per_engine the 4 KB descriptors of each engine. with a spread latency
+  // the requests lead the packer by the first response's latency and the lead
+  // grows at every stall, so the window must be long against the latency
   task automatic test_pack16();
     int latency = 237;
     int earliest;
@@ -1732,13 +1886,18 @@ module dtpack_tb;
     int elements;
     longint total, start;
     real rate, engine_rate;
+    string figure;
     Datatype dense;
     Datatype ending = new("crossing_end", 64);
     int lags[2];
     void'($value$plusargs("latency=%d", latency));
     if (!$value$plusargs("latency_min=%d", earliest)) earliest = latency;
     void'($value$plusargs("block=%d", block));
+    void'($value$plusargs("per_engine=%d", per_engine));
     if (block < 1 || block > 16) fail($sformatf("bench: block of %0d bytes", block));
+    if (earliest < 1 || earliest > latency) fail($sformatf("bench: latency from %0d to %0d cycles", earliest, latency));
+    if (per_engine < 1) fail($sformatf("bench: %0d descriptors per engine", per_engine));
+    figure = (earliest == latency) ? "pack16_bytes_per_cycle" : "pack16_spread_bytes_per_cycle";
     dense = TypeFactory::dense($sformatf("dense%0d", block), block, block);
     elements = 4096 / block;
     write_program(dense, 0);
@@ -1753,9 +1912,9 @@ module dtpack_tb;
     wait_quiet();
     rate = measured_rate();
     engine_rate = rate / engines;
-    $display("pack16: %0d-byte blocks at %0d to %0d cycles of host latency, %.3f bytes per engine per cycle", block,
-             earliest, latency, engine_rate);
-    $display("FIGURE pack16_bytes_per_cycle %.4f", rate);
+    $display("pack16: %0d-byte blocks at %0d to %0d cycles of host latency, %0d descriptors per engine, %.3f bytes per engine per cycle",
+             block, earliest, latency, per_engine, engine_rate);
+    $display("FIGURE %s %.4f", figure, rate);
     $display("FIGURE cycles %0d", cycle - start);
     if (engine_rate < 0.99 * block)
       fail($sformatf("%0d-byte blocks packed at %.3f bytes per engine per cycle, under one block per cycle", block,
@@ -1776,6 +1935,167 @@ module dtpack_tb;
         void'(send(ending, 48'h3000_0000 + 48'(i) * 48'h1_0000, 4 * (1 + i % 3), "crossing end"));
       wait_quiet();
     end
+  endtask
+
+  // each level from 1 to 7 in turn takes its count and loops back three
+  // times. the first loop-back forms the count-is-1 flag from the whole count
+  // register and the second exits on that flag, while its stride load moves
+  // the target on. the block after the loop reads the level's address, which
+  // an early exit leaves a stride short. level 0 counts the instances, so no
+  // loaded count has to run down
+  function automatic Datatype count_probe(string name, logic [26:0] counts[LEVELS]);
+    Datatype t = new(name, 2048);
+    t.words.push_back(stride_word(0, 1, '0, 1, t.extent));
+    for (int level = 1; level < LEVELS; level++) begin
+      int first = t.words.size();
+      longint stride = 24 + 16 * level;
+      t.words.push_back(count_word(level, first + 1, '0, counts[level]));
+      t.words.push_back(stride_word(level, first + 2, '0, first + 3, stride));
+      t.words.push_back(block_word(level, first + 4, 8'(1 << level), level + 1, 0));
+      t.words.push_back(stride_word(level, first + 4, 8'(1 << level), first + 4, stride));
+      t.words.push_back(block_word(level, first + 5, '0, 8, 0));
+    end
+    t.words.push_back(block_word(0, 0, 8'h01, 4, 0));
+    return t;
+  endfunction
+
+  // a count of 2 or 3 exits after one or two loop-backs, and 0 or 1 at once
+  function automatic void probe_map(logic [26:0] counts[LEVELS], address_t base, int instances, ref block_t map[$]);
+    map.delete();
+    for (int i = 0; i < instances; i++) begin
+      address_t outer = base + address_t'(i * 2048);
+      address_t at = outer;
+      for (int level = 1; level < LEVELS; level++) begin
+        int loops = (counts[level] > 3) ? 3 : ((counts[level] > 1) ? int'(counts[level]) - 1 : 0);
+        map.push_back('{at, level + 1});
+        at += address_t'(loops * (24 + 16 * level));
+        map.push_back('{at, 8});
+      end
+      map.push_back('{outer, 4});
+    end
+  endfunction
+
+  // count bits 11 to 25 on levels 1 to 7, each bit set on every level in one
+  // program and clear in the others, then all of them set, then counts of 3.
+  // the 3 in every count makes a lost high bit exit one loop-back early, in
+  // the count register and in its decrement
+  task automatic test_count_bits();
+    int low = 11;
+    int high = 25;
+    int address = 0;
+    longint start = cycle;
+    foreach (held_one[level, k]) begin
+      held_one[level][k] = 0;
+      held_zero[level][k] = 0;
+    end
+    count_watch = 1'b1;
+    set_latency(20, 80);
+    set_enable(1);
+    for (int p = 0; p <= high - low + 2; p++) begin
+      logic [26:0] counts[LEVELS];
+      block_t map[$];
+      Datatype t;
+      address_t base = 48'h50_0000_0000 + 48'(p) * 48'h10_0000 + 48'(7 * p);
+      foreach (counts[level]) begin
+        if (p <= high - low) counts[level] = (27'd1 << (low + (p + level) % (high - low + 1))) + 27'd3;
+        else if (p == high - low + 1) counts[level] = 27'h3FF_F803;
+        else counts[level] = 27'd3;
+      end
+      t = count_probe($sformatf("count_probe_%0d", p), counts);
+      write_program(t, address);
+      address += t.words.size();
+      probe_map(counts, base, 2, map);
+      submit(make_listed_message(t, base, 2, map, t.name));
+    end
+    wait_quiet();
+    count_watch = 1'b0;
+    for (int level = 1; level < LEVELS; level++) begin
+      int least_one = -1;
+      int least_zero = -1;
+      for (int k = low; k <= high; k++) begin
+        if (held_one[level][k] == 0 || held_zero[level][k] == 0)
+          fail($sformatf("count bit %0d of level %0d held as 1 in %0d loads and as 0 in %0d", k, level,
+                         held_one[level][k], held_zero[level][k]));
+        if (least_one < 0 || held_one[level][k] < least_one) least_one = held_one[level][k];
+        if (least_zero < 0 || held_zero[level][k] < least_zero) least_zero = held_zero[level][k];
+      end
+      $display("count_bits: level %0d held each of bits %0d to %0d as 1 in %0d or more loads and as 0 in %0d or more",
+               level, low, high, least_one, least_zero);
+    end
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // a store write that leaves a word as it was still restarts a copy that covers it
+  task automatic rewrite_word(Datatype t, int index);
+    int word = (t.store_address + index) % STORE_WORDS;
+    reg_write(STORE_BASE + 16'(8 * word), t.words[index][31:0]);
+    reg_write(STORE_BASE + 16'(8 * word + 4), t.words[index][63:32]);
+  endtask
+
+  // store writes that leave the programs as they were, until stopped
+  bit rewrite_stop = 1'b0;
+  bit rewrite_running = 1'b0;
+
+  task automatic rewrite_traffic(Datatype programs[$]);
+    rewrite_running = 1'b1;
+    while (!rewrite_stop) begin
+      Datatype t = programs[$urandom_range(programs.size() - 1)];
+      rewrite_word(t, $urandom_range(t.last()));
+      clk_tick(60 + $urandom_range(400));
+    end
+    rewrite_running = 1'b0;
+  endtask
+
+  // long copies on every engine at once with store accesses among them, then
+  // a mix of long and short programs whose copies start as engines finish
+  task automatic test_copy_order();
+    Datatype programs[$];
+    MessageRecord batch[$];
+    int address = 0;
+    longint start = cycle;
+    copy_watch = 1'b1;
+    copy_last_granted = engines - 1;
+    for (int i = 0; i < 6; i++) begin
+      Datatype t = factory_block_program($sformatf("copy_%0d", i), (i < 3) ? 239 - 24 * i : 6 + 10 * i, 1200);
+      write_program(t, address);
+      address += t.words.size();
+      programs.push_back(t);
+    end
+    set_latency(20, 60);
+
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] data;
+      batch.delete();
+      set_enable(1);
+      for (int i = 0; i < 3; i++)
+        batch.push_back(send(programs[i], 48'h60_0000_0000 + 48'(round * 3 + i) * 48'h1_0000, 1, "long copy"));
+      foreach (batch[i]) while (!batch[i].accepted) clk_tick();
+      clk_tick(40);
+      rewrite_word(programs[1], 100);
+      rewrite_word(programs[0], programs[0].last());
+      reg_write(STORE_BASE + 16'(8 * 1000), 32'h0BAD_0000 + 32'(round));
+      reg_write(STORE_BASE + 16'(8 * 1000 + 4), 32'h0000_BAD0);
+      reg_read(STORE_BASE + 16'(8 * 20), data);
+      rewrite_word(programs[2], 0);
+      wait_quiet();
+      expect_consecutive("long copies", batch, 0);
+      core_reset_pulse();
+    end
+
+    fork
+      rewrite_traffic(programs);
+    join_none
+    for (int i = 0; i < 48; i++)
+      void'(send(programs[$urandom_range(programs.size() - 1)], random_address(), 1 + $urandom_range(1), "mixed copy"));
+    wait_quiet();
+    rewrite_stop = 1'b1;
+    while (rewrite_running) clk_tick();
+    copy_watch = 1'b0;
+    $display("copy_order: %0d copy reads, %0d with engines competing, %0d with all %0d, %0d copies, %0d restarts",
+             copy_grants, copy_contested, copy_all_engines, engines, copies_finished, copy_restarts);
+    if (copy_all_engines == 0 || copy_restarts < 2)
+      fail("bench: the copies did not overlap on every engine or no store write restarted one");
+    $display("FIGURE cycles %0d", cycle - start);
   endtask
 
   // sequence
@@ -1802,6 +2122,8 @@ module dtpack_tb;
       "registers": test_registers();
       "review": test_review();
       "pack16": test_pack16();
+      "count_bits": test_count_bits();
+      "copy_order": test_copy_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_idle();
