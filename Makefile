@@ -122,12 +122,20 @@ run-gds:
 	$(LAYOUT) do-gds > $(FLOW)/gds.log 2>&1
 	cp $(RESULTS)/6_final.gds $(FLOW)/final.gds
 
-# checks beside sign-off: four-state reset, equivalence and scan flush
+# checks beside sign-off: four-state reset, random start, equivalence and scan flush
 
 include tools/checks.mk
 
 XCHECK_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv tb/xcheck_tb.sv
 XCHECK_INPUTS = $(XCHECK_SOURCES) tools/checks.mk
+
+# the testbench with every flop of the design drawn at random in two states,
+# one draw a run
+RANDOM_START_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv \
+  model/dtpack_model.sv tb/dtpack_tb_pkg.sv tb/dtpack_tb.sv
+RANDOM_START_INPUTS = $(RANDOM_START_SOURCES) tools/checks.mk
+RANDOM_START_DRAWS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RUN ?= +test=random +seed=1
 
 EQUIV_DIR = $(BUILD_DIR)/equiv
 NETLIST ?= $(BUILD_DIR)/syn/dtpack.v
@@ -141,10 +149,13 @@ SCAN_CHAINS ?= $(FLOW)/reports/asap7/dtpack/base/scan_chains.txt
 SCAN_INPUTS = $(SCAN_ODB) $(SCAN_CHAINS) tb/scan_tb.sv $(sort $(wildcard tb/macros/*.sv)) tools/checks.mk \
   scripts/scan_chains.py
 
-.PHONY: xcheck equiv scan-flush run-xcheck run-equiv run-scan-flush
+.PHONY: xcheck random-start equiv scan-flush run-xcheck run-random-start run-equiv run-scan-flush
 
 xcheck:
 	$(call stage,xcheck,$(XCHECK_INPUTS),$(BUILD_DIR)/xcheck/xcheck.log)
+
+random-start:
+	$(call stage,random-start,$(RANDOM_START_INPUTS),$(BUILD_DIR)/random_start/draws.log)
 
 equiv:
 	$(call stage,equiv,$(EQUIV_INPUTS),$(EQUIV_DIR)/out/report.json)
@@ -159,6 +170,26 @@ run-xcheck:
 	grep -E 'ERROR|XCHECK' $(BUILD_DIR)/xcheck/xcheck.log; \
 	echo "xcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(BUILD_DIR)/xcheck/xcheck.log
+
+# a draw passes when the simulator exits 0, which a failed assertion prevents,
+# and the bench's last line is its pass
+run-random-start:
+	rm -rf $(BUILD_DIR)/random_start
+	mkdir -p $(BUILD_DIR)/random_start
+	@status=0; \
+	for draw in $(RANDOM_START_DRAWS); do \
+	  log=$(BUILD_DIR)/random_start/draw_$$draw.log; \
+	  $(call random_start_sim,$$draw) $(RANDOM_START_RUN) > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "random-start: draw $$draw passed"; \
+	  else \
+	    echo "random-start: draw $$draw failed, exit $$code"; \
+	    grep -m 4 -E '$(SIM_ERROR_LINES)|^BENCH FAIL' $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	cat $(BUILD_DIR)/random_start/draw_*.log > $(BUILD_DIR)/random_start/draws.log; \
+	exit $$status
 
 # scan_out comes off both sides, but scan_in stays an input of both. With
 # scan_en held low it reaches only unselected scan pins. Taken off the netlist
@@ -246,6 +277,9 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/dtpack.toml --early $(FLOW)/placed.def -j 8 --out $(BUILD_DIR)/signoff/early
 
+# flags for the whole sign-off runs, such as --release
+SIGNOFF_FLAGS ?=
+
 # the base revision, then the ECO revision, each with its hand-off views;
 # the second runs even when the first fails, and make fails if either did
 signoff:
@@ -261,7 +295,7 @@ signoff-base: gds
 	for check in xcheck scan-flush check-floorplan check-flow equiv-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	signoff run signoff/dtpack.toml -j 4 --record --out $(BUILD_DIR)/signoff/dtpack || status=$$?; \
+	signoff run signoff/dtpack.toml -j 4 --record $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/dtpack || status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -281,8 +315,21 @@ clock-trees: final
 	done
 	@grep -h '^\(CLOCK\|REGISTERS\|SRAMS\) ' $(FLOW)/logs/asap7/dtpack/base/clock_trees_*.log
 
+# threshold mix, clock gating and utilization at the floorplan and on the
+# final layout
+.PHONY: stats
+
+stats: final
+	@for stage in floorplan final; do \
+	  echo "$$stage:"; \
+	  FLOW_HOME=$(FLOW_HOME) DEF=$(FLOW)/$$stage.def openroad -exit -no_init scripts/design_stats.tcl \
+	    > $(BUILD_DIR)/stats_$$stage.log 2>&1 || { tail -3 $(BUILD_DIR)/stats_$$stage.log; exit 1; }; \
+	  grep -q '^STATS DONE' $(BUILD_DIR)/stats_$$stage.log || { echo "stats: no result for $$stage"; exit 1; }; \
+	  grep -E '^(threshold|clock gates|cell area)' $(BUILD_DIR)/stats_$$stage.log; \
+	done
+
 # the test command
-ci: signoff-function xcheck check-floorplan fault-grid signoff-early scan-flush check-flow equiv-final eco-bench
+ci: signoff-function xcheck random-start check-floorplan fault-grid signoff-early scan-flush check-flow equiv-final eco-bench
 
 # hand-off views of a routed layout; each revision names its own database and
 # folder
