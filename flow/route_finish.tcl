@@ -141,6 +141,34 @@ puts "closing: $index port buffers"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+
+# The last few ps on the extracted wires. Run r11a ended 3.7 ps short of
+# setup at a clock gate enable behind cpl_ready and 2.5 ps short of hold at SS
+# on a merge stage input, and the resizer's setup repair left the first
+# untouched. Each logic gate on a path under 10 ps of setup slack takes the
+# fast threshold in place, which needs no new wires, and hold is then padded
+# to 4 ps, which sign-off's few ps of difference to the flow leave in hand.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 10 -sort_by_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(HB|DFF|SDF|ICG|DHL|DLL)} $master]} {
+      continue
+    }
+    set target [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    if {$target ne ""} {
+      replace_cell $cell $target
+      incr swapped
+    }
+  }
+}
+puts "closing: $swapped cells to the fast threshold"
+repair_timing -hold -hold_margin 4
 detailed_placement
 global_connect
 
