@@ -506,8 +506,13 @@ for {set round 0} {$round < 4} {incr round} {
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 2000 \
     -endpoint_path_count 1] {
     foreach point [get_property $path points] {
-      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
-      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+      # a port on the path has no cell
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $swapped [$inst getName]]} {
         continue
       }
       set master [[$inst getMaster] getName]
@@ -587,8 +592,11 @@ for {set round 0} {$round < 2} {incr round} {
     -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
       set inst [$iterm getInst]
-      if {$inst eq "NULL" || ![$iterm isOutputSignal] || [lsearch -exact $resized $inst] >= 0} {
+      if {![$iterm isOutputSignal] || [lsearch -exact $resized $inst] >= 0} {
         continue
       }
       set master [[$inst getMaster] getName]
