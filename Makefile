@@ -315,6 +315,36 @@ clock-trees: final
 	done
 	@grep -h '^\(CLOCK\|REGISTERS\|SRAMS\) ' $(FLOW)/logs/asap7/dtpack/base/clock_trees_*.log
 
+# reads of landed lines lost to response writes, and the runs of back-to-back
+# responses, in the spread-latency run; landing-probe-1.0 takes release 1.0's
+# landing buffer, packer and model, whose run fails its rate check
+PROBE_RUN = +test=pack16 +latency_min=1 +per_engine=32
+PROBE_RTL ?= $(RTL_FILES)
+PROBE_MODEL ?= model/dtpack_model.sv
+PROBE_DIR ?= $(BUILD_DIR)/probe/current
+PROBE_SOURCES = $(PROBE_RTL) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv $(PROBE_MODEL) \
+  tb/dtpack_tb_pkg.sv tb/dtpack_tb.sv tests/probes/landing_probe.sv
+RELEASE_1_0 = bccf37e
+
+.PHONY: landing-probe landing-probe-1.0
+
+landing-probe:
+	@mkdir -p $(PROBE_DIR)
+	@$(PROBE_SIM) $(PROBE_RUN) > $(PROBE_DIR)/probe.log 2>&1; \
+	grep -E '^PROBE|^pack16:|^BENCH' $(PROBE_DIR)/probe.log; \
+	[ $$(grep -c '^PROBE' $(PROBE_DIR)/probe.log) -eq 3 ] || { echo "landing-probe: no count for every engine"; exit 1; }
+
+landing-probe-1.0:
+	rm -rf $(BUILD_DIR)/probe/release_1.0
+	mkdir -p $(BUILD_DIR)/probe/release_1.0/rtl $(BUILD_DIR)/probe/release_1.0/model
+	cp $(RTL_FILES) $(BUILD_DIR)/probe/release_1.0/rtl
+	for file in rtl/landing_buffer.sv rtl/byte_packer.sv model/dtpack_model.sv; do \
+	  git show $(RELEASE_1_0):$$file > $(BUILD_DIR)/probe/release_1.0/$$file || exit 1; \
+	done
+	$(MAKE) --no-print-directory landing-probe PROBE_DIR=$(BUILD_DIR)/probe/release_1.0 \
+	  PROBE_RTL="$(addprefix $(BUILD_DIR)/probe/release_1.0/,$(RTL_FILES))" \
+	  PROBE_MODEL=$(BUILD_DIR)/probe/release_1.0/model/dtpack_model.sv
+
 # threshold mix, clock gating and utilization at the floorplan and on the
 # final layout
 .PHONY: stats
