@@ -184,8 +184,8 @@ the records in ``runs/``.
        has bytes. One block per cycle for 16-byte blocks needs every line
        back within 63 line times less 15 cycles of stages, so the host
        contract is 237 cycles (489 for 8-byte blocks). With latencies
-       spread from 1 to 237 cycles, 16-byte blocks reach about 94% (listed
-       weakness).
+       spread from 1 to 237 cycles, 16-byte blocks reached about 94% until
+       release 1.1 (section Landing array and read-ahead).
      - ``pack16`` at 237 cycles, which fails below 99% of one block per
        cycle: 15.94 bytes per engine per cycle
 
@@ -311,3 +311,108 @@ not after it as E1 planned; run r10's record gives the cause and the timing.
      - S2 is a programming rule in the interface and the integration notes;
        the example says that level 0's target must then be word 1.
      - ``eco_reentry``
+
+Landing array and read-ahead
+----------------------------
+
+The release 1.1 change to the landing buffer and the byte packer (a stage
+register for responses and an ahead line register) was read for failing
+cases by a reviewer who had no part in it, with the requirements, the
+changed specification and the interface alone. The cases worked through
+were back-to-back responses with every slot in use, a core reset in the
+middle of a burst, the 237-cycle contract with 64 slots, the dense 8-byte
+workload and back-pressure at the flit port. The rows below give each
+finding and what covers it. Runs r11a and r11 hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The read rule did not say that a line must have landed, so a literal
+       reading would read an unwritten slot and could stage the line that
+       the packer waits for.
+     - serious
+     - The specification states the rule of the RTL: a read needs a landed
+       line, no read pending and a free ahead register.
+     - every bench run, whose model compares every output in every cycle;
+       ``pack16 +latency_min=1 +per_engine=32`` with responses in runs of
+       up to 15
+   * - L2
+     - Read data that returns at a step could go to the ahead register
+       while the next register empties, so lines would be used out of order.
+     - serious
+     - The specification gives the order: data goes to the first free
+       register (next, then ahead) after the step, and the ahead line moves
+       to next at the step.
+     - the spread run's byte compare; an assertion that read data always
+       finds a free register, seen to fire on a read-ahead that ignores
+       the ahead register
+   * - L3
+     - The arbitration table's "writes the stage" had two readings.
+     - note
+     - The table says that a response meeting a full stage writes the
+       staged line into the array and the read waits.
+     - every bench run; an assertion that the stage never holds a line
+       through a cycle with no read and no response, seen to fire on a
+       stage that never drains
+   * - L4
+     - In a long run of back-to-back responses the stage stays full and
+       the reads wait, so the packer stalls once its three lines are used.
+     - weakness
+     - The specification says so. Runs of more than about ten lines come
+       only from a long latency after short ones.
+     - spread run, 15.90 bytes per engine per cycle; a run of 60 responses
+       in a row was not simulated
+   * - L5
+     - The slot arithmetic behind the 237-cycle contract needed a check
+       with the stage and the ahead register.
+     - note
+     - A slot is still released at the step past its line, and the stage
+       delays only lines that are not yet needed, so the contract stands.
+     - ``pack16`` at 237 cycles, 15.94 bytes per engine per cycle
+   * - L6
+     - The sustained rate is set by the first response's latency; a
+       sequence with a first latency of 1 cycle and a later one of 237
+       costs about 230 cycles once, below 99% over 32 descriptors.
+     - weakness
+     - The specification defines the rate for uniformly drawn latencies
+       over a long transfer and states the adverse sequence. The sequencer
+       emits one block per cycle, so the lead cannot be rebuilt.
+     - spread run (uniform draws); the adverse sequence was not simulated
+   * - L7
+     - A core reset with the stage full and a read pending, and a response
+       in the first cycle after reset.
+     - note
+     - Reset clears the stage, the line valid flags, the pending read and
+       the counts, and wins over returning read data. A response needs an
+       accepted request, so none can arrive in the first cycle.
+     - ``core_reset`` (resets during traffic at 30 to 150 cycles of latency)
+   * - L8
+     - The dense 8-byte bullet still spoke of six engines.
+     - note
+     - Corrected to three engines and 24 bytes per cycle; the rate and the
+       489-cycle limit are unchanged.
+     - ``workload``, 7.98 bytes per engine per cycle
+   * - L9
+     - Back-pressure at ``m_axis`` stops the packer while responses keep
+       arriving; a response must never lack a place.
+     - note
+     - A response that meets a full stage always writes the array, the
+       slot count bounds the lines in flight, and ``host_rsp_ready`` stays
+       high.
+     - ``backpressure`` (every port, latency 1 to 400), with the stage
+       assertion and the check that ``host_rsp_ready`` stays high
+   * - L10
+     - The stage and ahead registers add 3,072 flops, and the sizes were
+       not recomputed.
+     - note
+     - Utilization and cell counts are taken from the layout of the
+       changed RTL in the fixed outline.
+     - run r11: 55.9% at the floorplan, 57.0% placed, and the final
+       figures in the README
