@@ -136,7 +136,7 @@
      word_t word;
      bit [7:0] word_address;
      bit [31:0] count[LEVELS], reload[LEVELS];
-@@ -1463,7 +1481,7 @@
+@@ -1465,7 +1483,7 @@
      endfunction
  
      function void clock(bit rst, bit disp_valid, dispatch_word_t disp, bit copy_valid, copy_word_t copy,
@@ -145,7 +145,7 @@
        bit disp_hit = disp_valid && disp.engine == index;
        bit copy_hit = copy_valid && copy.engine == index;
        bit rsp_hit = rsp_valid && rsp.tag == index;
-@@ -1475,7 +1493,9 @@
+@@ -1477,7 +1495,9 @@
        bit execute = running && !stop;
        bit [1:0] kind = word[KIND_HI:KIND_LO];
        int level = int'(word[LEVEL_HI:LEVEL_LO]);
@@ -156,7 +156,7 @@
        int survivor = -1;
        bit loop_finish, finish, start, copy_take, word_block;
        bit [7:0] loop_next;
-@@ -1512,7 +1532,7 @@
+@@ -1514,7 +1534,7 @@
  
        for (int i = LEVELS - 1; i >= 0 && survivor < 0; i--) if (close[i] && !count_one[i]) survivor = i;
        loop_finish = close[0] && survivor < 0;
@@ -165,7 +165,7 @@
        finish = execute && loop_finish;
        start = can_start && (!running || finish);
        copy_take = copy_hit && copy_req;
-@@ -1820,7 +1840,7 @@
+@@ -1833,7 +1853,7 @@
        moved = (survivor >= 0) ? address[survivor] + {{13{stride[survivor][34]}}, stride[survivor]} : '0;
        for (int i = LEVELS - 1; i >= 0; i--) begin
          bit enabled = (i == 0) ? (running || can_start) : (running && program_depth[i]);
@@ -174,7 +174,7 @@
          bit stride_write = execute && kind == KIND_STRIDE && level == i;
          bit loop_back = execute && survivor == i;
          bit reentry = execute && survivor >= 0 && i > survivor;
-@@ -1832,6 +1852,7 @@
+@@ -1845,6 +1865,7 @@
            reload[0] = staged_count;
            count_one[0] = staged_one;
            reload_one[0] = staged_one;
@@ -182,7 +182,7 @@
          end else if (count_write) begin
            count[i] = 32'(loaded);
            reload[i] = 32'(loaded);
-@@ -2062,7 +2083,7 @@
+@@ -2075,7 +2096,7 @@
  
        for (int e = 0; e < engines; e++)
          engine[e].clock(rst, dispatch_valid[e], dispatch_word[e], copy_valid[e], copy_word[e], credit_pulse[e],
@@ -191,7 +191,7 @@
        for (int e = 0; e < engines; e++) begin
          grant_pulse[e] = !rst && flits.grant[e];
          credit_pulse[e] = !rst && host.credit[e];
-@@ -2116,7 +2137,8 @@
+@@ -2129,7 +2150,8 @@
          flits.clock(rst, in.rst_n, flit_ready, arrive, arriving, in.m_axis_tready, completion_space);
          host.clock(rst, in.rst_n, req_valid, req_line, in.host_req_ready, in.host_rsp_valid, in.host_rsp_data,
                     in.host_rsp_tag);
