@@ -30,7 +30,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at 56% utilization and about 4.5 times as wide as tall
 foreach lib [$db getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -39,12 +38,15 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / 0.56}]
 
-# an even number of rows, so that the top and bottom rails belong to one net
-set rows [expr {2 * int(ceil(sqrt($core_area / 4.5) / $row_height / 2))}]
+# The outline is the one fixed at the RTL freeze: 486 rows of 10,935 sites,
+# which the frozen RTL filled to 56% and which later RTL fills further but
+# never grows. Sized from the synthesized area as before, release 1.1's
+# landing stage and ahead registers grew the die to 605.394 x 138.240 um
+# (run r11f). The even row count keeps the top and bottom rails on one net.
+set rows 486
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set core_width [expr {10935 * $site_width}]
 
 set layout [column_layout $caches]
 set needed [layout_height $layout]

@@ -82,15 +82,53 @@ foreach inst [$block getInsts] {
   }
 }
 # the router must take up every net whose pins change, so each net's pins
-# and each cell's master are noted before the repairs
-set before_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+# and each cell's master are noted before a round of repairs
+proc note_nets {} {
+  global before_masters before_pins
+  set block [ord::get_db_block]
+  set before_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before_pins [dict create]
+  foreach net [$block getNets] {
+    dict set before_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
 }
-set before_pins [dict create]
-foreach net [$block getNets] {
-  dict set before_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+
+proc route_changed {} {
+  global before_masters before_pins
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] != $pins)} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "closing: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
+
+note_nets
 global_route -start_incremental
 
 set clocks [get_ports {clk axil_clk}]
@@ -171,34 +209,31 @@ puts "closing: $swapped cells to the fast threshold"
 repair_timing -hold -hold_margin 4
 detailed_placement
 global_connect
+route_changed
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+# Slews again on the wires as routed, in rounds until none is over. On run
+# r11c the hold buffers' nets near the spine's south pins came back from the
+# router detoured to five times their length, and a buffer of the first
+# repair drove 46 fF there, 0.40 ns at SS in sign-off against the 0.32 ns
+# limit. A round with a wide margin (run r11e, 25 ps) took up 219 nets and
+# left more such detours, so these rounds mend only the pins that are over.
+for {set round 1} {$round <= 4} {incr round} {
+  annotate
+  unset_case_analysis [get_ports scan_en]
+  set over [sta::max_slew_violation_count]
+  puts "closing: round $round, $over pins over their slew limit"
+  if {$over == 0} {
+    set_case_analysis 0 [get_ports scan_en]
+    break
   }
+  note_nets
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_connect
+  route_changed
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] != $pins)} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "closing: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
