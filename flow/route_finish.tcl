@@ -159,10 +159,15 @@ foreach port [get_ports -filter "direction == input"] {
         set hold $slack
       }
     }
-    if {$hold ne "" && $hold >= 10.0} {
+    # In shift mode a scan input is also timed from axil_clk, whose tree
+    # reaches the registers the crossing's gap earlier at FF, so its hold there
+    # is that much less than here. Run r12a's record run missed it by 1.7 ps
+    # at scan_in[25], with a gap of 15.5 ps. Such an input takes a plain
+    # buffer, and only one under 10 ps the hold buffer.
+    if {$hold eq "" || $hold >= 4.0 + max(0.0, $fast_gap)} {
       continue
     }
-    set cell HB1xp67_ASAP7_75t_L
+    set cell [expr {$hold < 10.0 ? "HB1xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
   } elseif {$bare} {
     set cell BUFx4_ASAP7_75t_L
   } else {
