@@ -277,8 +277,10 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/dtpack.toml --early $(FLOW)/placed.def -j 8 --out $(BUILD_DIR)/signoff/early
 
-# flags for the whole sign-off runs, such as --release
-SIGNOFF_FLAGS ?=
+# Flags of the whole sign-off runs. --record writes the run's figures to
+# runs/signoff.csv; a release run (SIGNOFF_FLAGS=--release) compares its
+# figures with that file and refuses to write it.
+SIGNOFF_FLAGS ?= --record
 
 # the base revision, then the ECO revision, each with its hand-off views;
 # the second runs even when the first fails, and make fails if either did
@@ -295,7 +297,7 @@ signoff-base: gds
 	for check in xcheck scan-flush check-floorplan check-flow equiv-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	signoff run signoff/dtpack.toml -j 4 --record $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/dtpack || status=$$?; \
+	signoff run signoff/dtpack.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/dtpack || status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

@@ -82,7 +82,7 @@ signoff-eco: eco-sources eco-layout
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
-	signoff run signoff/dtpack_eco.toml -j 4 --record $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/dtpack_eco || status=$$?; \
+	signoff run signoff/dtpack_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/dtpack_eco || status=$$?; \
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_LAYOUT_DIR)/results/6_final.odb VIEWS_DIR=$(BUILD_DIR)/views/eco \
 	  VIEWS_IR=$(BUILD_DIR)/signoff/dtpack_eco/ir || status=1; \
 	exit $$status
