@@ -413,6 +413,7 @@ finding and what covers it. Runs r11a and r11 hold the figures.
        not recomputed.
      - note
      - Utilization and cell counts are taken from the layout of the
-       changed RTL in the fixed outline.
-     - run r11: 55.9% at the floorplan, 57.0% placed, and the final
-       figures in the README
+       changed RTL in the fixed outline, which the floorplan now holds
+       whatever the synthesized area.
+     - run r11g: 58.2% at the floorplan and 59.2% placed in the freeze's
+       outline; the final figures are in the README

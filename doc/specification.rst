@@ -730,6 +730,9 @@ of its scan flop:
 From west to east the strip holds the control column, engines 0 and 1, the
 spine and engine 2.
 
+The floorplan holds this outline for every later RTL. Release 1.1's landing
+stage and ahead registers (3,072 flops) fill it to 58.2% at the floorplan.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -157,3 +157,53 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0 (router)
      - 77,484
      - ``r10_eco.rst``
+   * - r11a
+     - 3
+     - release 1.1 RTL to the final layout, outline sized from the synthesized area
+     - -3.7 (flow)
+     - -3.7
+     - +2.3 fast (flow)
+     - 1,966 over the adjusted capacity
+     - 0 (router)
+     - 80,496
+     - ``r11_landing.rst``
+   * - r11c
+     - 3
+     - closing stage with threshold swaps and hold repair; sign-off's timing and electrical groups
+     - +23.2 (sign-off), +11.3 (flow)
+     - 0
+     - +9.6 fast (sign-off)
+     - 1,966 over the adjusted capacity
+     - 0 (router); 13 slew pins over in sign-off
+     - 80,496
+     - ``r11_landing.rst``
+   * - r11d
+     - 3, ECO
+     - ECO on the r11c database
+     - +6.3 (flow); sign-off's timing group +16.3
+     - 0
+     - +9.6 fast (sign-off)
+     - 
+     - 0 (router)
+     - 80,496
+     - ``r11_landing.rst``
+   * - r11e
+     - 3
+     - a second slew repair with a 25 ps margin
+     - +11.2 (flow)
+     - 0
+     - +5.9 fast (flow)
+     - 1,966 over the adjusted capacity
+     - 0 (router); 10 slew pins over (flow)
+     - 80,496
+     - ``r11_landing.rst``
+   * - r11g
+     - 3
+     - floorplan held to the freeze's outline, slew rounds; stopped in routing
+     - +28.6 (global route)
+     - 0
+     - +5.7 fast (global route)
+     - 3,481 over the adjusted capacity
+     - 
+     - 77,484
+     - ``r11_landing.rst``

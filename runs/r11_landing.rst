@@ -91,9 +91,11 @@ The base layout
 ---------------
 
 The stage and ahead registers add 3,072 flops. Synthesis gave 99,500 cells
-(36,627 registers) against 89,801 for release 1.0, and placement reached
-55.9% utilization at the floorplan and 57.0% placed in the fixed outline.
-The placed picture shows the same columns and channels as release 1.0's.
+(36,627 registers) against 89,801 for release 1.0. Runs r11a to r11f took
+an outline that the floorplan sized from that area, 2% wider and taller than
+the freeze's (section Slews and the outline), at 55.9% at the floorplan and
+57.0% placed. The placed picture shows the same columns and channels as
+release 1.0's.
 Global routing reported 1,966 over the adjusted capacity (859 for release
 1.0), with the tightest spot at the spine's west edge at 129%.
 
@@ -140,13 +142,53 @@ floorplan check, the scan flush through all 32 chains, the flow check
 (+16.7 ps setup at SS, +9.0 ps hold at FF on the extracted wires) and the
 equivalence proof of the routed netlist. At the end of routing 5,247 cells
 (4.1%, 2.8% of the cell area) have the SLVT flavour, the rest LVT, 2,374 clock
-gates drive 36,179 of the 36,627 flops, and utilization is 59.1% (``make
-stats``).
+gates drive 36,179 of the 36,627 flops, and utilization is 59.1% of that
+larger core (``make stats``).
+
+Slews and the outline
+---------------------
+
+Sign-off's timing and electrical groups on run r11c (``--only
+slack,electrical``) passed timing (+23.2 ps setup at SS, +9.6 ps hold at FF)
+but found 13 pins over the 0.32 ns slew limit at SS, 0.40 ns at worst. The
+nets lay between the spine's south pins and column 1's response stage: the
+closing stage's hold repair had added 3,176 buffers and routed 6,238 nets
+again, and some came back from the router at five times their length
+(net27078 on run r11e: 44 um apart, 250 um of wire on M2 to M7, 46 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Pins over the slew limit (flow, SS)
+   * - r11c
+     - one slew repair before the hold repair
+     - 10 (sign-off: 13)
+   * - r11e
+     - a second slew repair on the routed wires, 25 ps margin
+     - 10, after 219 nets were taken up
+   * - r11f
+     - rounds that take up only the pins that are over
+     - 20, 11, 6 and 1 before the four rounds
+
+Run r11f also showed that the floorplan had sized the core from the
+synthesized area at 56%, so the die had grown to 605.394 x 138.240 um, over
+the specification's die_area_um2 goal of 80,620.6 um2. Runs r11a to r11f are
+therefore not in the outline. The floorplan now holds the freeze's 486 rows
+of 10,935 sites whatever the synthesized area. In that outline (run r11g)
+the design fills 58.2% at the floorplan and 59.2% placed, global routing
+reports 3,481 over the adjusted capacity with the tightest spot at 138%
+(x 333 um, y 45 um, at the spine's west edge), and setup reads +28.6 ps at
+SS on the global routes. The detailed router needed more passes than before
+(277 violations after 13 minutes, against a few dozen in the larger
+outline). The release runs (r12a and r12b) build this layout from a clean
+checkout.
 
 The ECO on the new base
 -----------------------
 
-The ECO's derivation ran unchanged on the new base (353 gates and 7 registers,
+On run r11c's base (the larger outline), the ECO's derivation ran unchanged (353 gates and 7 registers,
 the three engines with 16, 19 and 29 selects). Its layout script stopped in
 the threshold swaps, because a path under its 15 ps setup margin now starts
 at the ``cpl_ready`` port, which has no cell. With ports passed over, the ECO
