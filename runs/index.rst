@@ -207,3 +207,23 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 
      - 77,484
      - ``r11_landing.rst``
+   * - r12a
+     - 3
+     - release 1.1 base from a clean checkout; sign-off's figure groups with --record
+     - +31.0 (sign-off), +41.5 (flow)
+     - 0
+     - +9.5 fast (sign-off)
+     - 3,481 over the adjusted capacity
+     - 0 (router); routing group passes
+     - 77,484
+     - ``r12_release.rst``
+   * - r12b
+     - 3, ECO
+     - ECO on the r12a database; sign-off's figure groups with --record
+     - +31.2 (sign-off timing report), +19.3 (flow)
+     - 0
+     - +9.5 fast (sign-off timing report)
+     - 
+     - 0 (router)
+     - 77,484
+     - ``r12_release.rst``
