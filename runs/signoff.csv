@@ -2,20 +2,23 @@ name,figure,value
 dtpack,bench_cycles,6657
 dtpack,bench_engines,3
 dtpack,bench_pack16_bytes_per_cycle,47.8132
+dtpack,bench_pack16_spread_bytes_per_cycle,47.7127
 dtpack,bench_pack_bytes_per_cycle,23.9377
-dtpack,cell_area_um2,20219.7
+dtpack,cell_area_um2,22253.7
 dtpack,core_area_um2,77484.1
 dtpack,die_area_um2,80620.5
 dtpack,excepted_endpoints,0
 dtpack,exceptions,2
-dtpack,hold_slack_ns,0.001928
+dtpack,hold_slack_ns,0.002575
+dtpack,pack16_bytes_per_engine_cycle,15.9377
+dtpack,pack16_spread_bytes_per_engine_cycle,15.9042
 dtpack,pack_bytes_per_engine_cycle,7.97923
 dtpack,period_ns,0.909
-dtpack,power_mw,163.499
-dtpack,setup_slack_ns,0.020716
-dtpack,synth_cells,89801
-dtpack,timed_endpoints,147710
-dtpack,wire_length_um,1.54055e+06
+dtpack,power_mw,165.841
+dtpack,setup_slack_ns,0.031019
+dtpack,synth_cells,99479
+dtpack,timed_endpoints,160412
+dtpack,wire_length_um,1.65952e+06
 dtpack_eco,bench_cycles,6657
 dtpack_eco,bench_engines,3
 dtpack_eco,bench_pack16_bytes_per_cycle,47.8132
