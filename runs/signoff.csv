@@ -22,20 +22,23 @@ dtpack,wire_length_um,1.65952e+06
 dtpack_eco,bench_cycles,6657
 dtpack_eco,bench_engines,3
 dtpack_eco,bench_pack16_bytes_per_cycle,47.8132
+dtpack_eco,bench_pack16_spread_bytes_per_cycle,47.7127
 dtpack_eco,bench_pack_bytes_per_cycle,23.9377
-dtpack_eco,cell_area_um2,20266.2
+dtpack_eco,cell_area_um2,22314.1
 dtpack_eco,core_area_um2,77484.1
 dtpack_eco,die_area_um2,80620.5
-dtpack_eco,eco_changed_cells,305
-dtpack_eco,eco_hold_slack_ns,0.001927
-dtpack_eco,eco_setup_slack_ns,0.020502
+dtpack_eco,eco_changed_cells,50
+dtpack_eco,eco_hold_slack_ns,0.002389
+dtpack_eco,eco_setup_slack_ns,0.016573
 dtpack_eco,excepted_endpoints,0
 dtpack_eco,exceptions,2
-dtpack_eco,hold_slack_ns,0.001927
+dtpack_eco,hold_slack_ns,0.002389
+dtpack_eco,pack16_bytes_per_engine_cycle,15.9377
+dtpack_eco,pack16_spread_bytes_per_engine_cycle,15.9042
 dtpack_eco,pack_bytes_per_engine_cycle,7.97923
 dtpack_eco,period_ns,0.909
-dtpack_eco,power_mw,163.521
-dtpack_eco,setup_slack_ns,0.020502
-dtpack_eco,synth_cells,90539
-dtpack_eco,timed_endpoints,147738
-dtpack_eco,wire_length_um,1.54912e+06
+dtpack_eco,power_mw,165.862
+dtpack_eco,setup_slack_ns,0.016573
+dtpack_eco,synth_cells,99837
+dtpack_eco,timed_endpoints,160440
+dtpack_eco,wire_length_um,1.67421e+06
