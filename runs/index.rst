@@ -227,3 +227,23 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0 (router)
      - 77,484
      - ``r12_release.rst``
+   * - r13a
+     - 3
+     - release 1.1 base from a clean checkout of fd52837; whole sign-off run with --record: SIGNOFF PASS, 29 checks
+     - +31.0 (sign-off), +41.5 (flow)
+     - 0
+     - +2.6 fast, shift mode (sign-off)
+     - 3,481 over the adjusted capacity
+     - 0 (router); routing, LVS and DRC pass
+     - 77,484
+     - ``r13_release.rst``
+   * - r13b
+     - 3, ECO
+     - ECO on r13a's database; whole sign-off run with --record: SIGNOFF PASS, 30 checks
+     - +16.6 (sign-off), +19.3 (flow)
+     - 0
+     - +2.4 fast, shift mode (sign-off)
+     - 
+     - 0 (router); routing, LVS and DRC pass
+     - 77,484
+     - ``r13_release.rst``
