@@ -247,3 +247,13 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0 (router); routing, LVS and DRC pass
      - 77,484
      - ``r13_release.rst``
+   * - r13c
+     - 3
+     - release run of the base on r13a's build (--release, from 58cd6d4): SIGNOFF PASS, 30 checks, record 22 of 22
+     - +31.0 (sign-off)
+     - 0
+     - +2.6 fast, shift mode (sign-off)
+     - 3,481 over the adjusted capacity
+     - 0 (router); routing, LVS and DRC pass
+     - 77,484
+     - ``r13_release.rst``

@@ -129,9 +129,21 @@ candidate.
 The release runs
 ----------------
 
-Run r13c, the base's release run, was started on r13a's build from commit
-58cd6d4 (``make signoff-base SIGNOFF_FLAGS=--release``), which differs from
-the release candidate e3d6d1e only in the ECO revision's rows of
-``runs/signoff.csv``; it had not ended when this record was written. The
-ECO revision's release run was not started in this session, since a whole
-run takes about 2 hours 40 minutes and would not have ended within it.
+Run r13c, the base's release run, ran on r13a's build from commit 58cd6d4
+(``make signoff-base SIGNOFF_FLAGS=--release``), which differs from the
+release candidate e3d6d1e only in the ECO revision's rows of
+``runs/signoff.csv``. Every stage of the build was reused (inputs
+unchanged), the project's own checks passed again, and sign-off took about
+2 hours 20 minutes (8,423 s) and ended::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dtpack: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report gives ``release: true`` and nothing not run; each of the 22
+figures equals the recorded one (setup 0.031019 ns, hold 0.002575 ns,
+165.84 mW, cell area 22,254 um2).
+
+The ECO revision's release run was not started in this session, since a
+whole run takes about 2 hours 40 minutes and would not have ended within
+it. It stays to be run, on a clean checkout of e3d6d1e or later with the
+same build inputs: ``make signoff-eco SIGNOFF_FLAGS=--release``.
