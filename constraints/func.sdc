@@ -8,6 +8,14 @@ create_clock -name axil_clk -period 1818 -waveform {0 909} [get_ports axil_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the crossing has no synchronizer, and the block tolerates up to 30 ps
+# between the clk and axil_clk pins either way, which comes on top of the
+# common uncertainty in both directions
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 57
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold 38
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup 57
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold 38
+
 # scan shift is off in functional mode, which keeps scan data out of the
 # functional paths
 set_case_analysis 0 [get_ports scan_en]

@@ -738,9 +738,9 @@ package dtpack_model_pkg;
                         bit response_known, bit core_idle);
       bit core_up = in.rst_n;
       bit up = in.axil_rst_n;
-      bit address_take = up && core_up && in.awvalid && awready;
-      bit data_take = up && core_up && in.wvalid && wready;
-      bit read_take = up && core_up && in.arvalid && arready;
+      bit address_take = up && in.awvalid && awready;
+      bit data_take = up && in.wvalid && wready;
+      bit read_take = up && in.arvalid && arready;
       bit answered = (b_presented && b_ready_seen) || (r_presented && r_ready_seen);
       bit free = !waiting && !answering;
       bit write_pending = address_held && data_held;
@@ -1272,16 +1272,17 @@ package dtpack_model_pkg;
     endfunction
   endclass
 
-  // flit port: grants with a reservation of the arrival cycle at the spine,
-  // an eight-flit queue and the m_axis register
+  // flit port: grants held back to the farthest column's arrival cycle at
+  // the spine, a queue of 8 or 16 flits and the m_axis register
 
   class FlitPortModel;
     int engines;
     int west;
     bit ready_seen[8];
     int pending[8];
-    bit [15:0] reserved;
     int outstanding;
+    int depth;
+    bit [7:0] delay_line[8];
     int previous;
     bit grant[8];
     flit_t queue[$];
@@ -1294,30 +1295,29 @@ package dtpack_model_pkg;
     bit completion_valid;
     bit [31:0] completion_data;
 
-    int arrival[8];
+    int delay[8];
 
-    // cycles from a grant to the flit's arrival at the spine
+    // cycles a grant waits so that every flit reaches the spine 3 + west
+    // cycles after its grant
     function void place(int count);
       engines = count;
       west = (count + 1) / 2;
-      for (int e = 0; e < count; e++) arrival[e] = 3 + ((e < west) ? west - e : e - west + 1);
+      depth = (3 + west + 2 > FLIT_FIFO_DEPTH) ? 16 : 8;
+      for (int e = 0; e < count; e++) delay[e] = (e < west) ? e : 2 * west - 1 - e;
     endfunction
 
     function void clock(bit rst, bit rst_n, bit flit_ready[8], bit arrive, flit_t arriving, bit m_axis_tready,
                         bit completion_space);
       bit [7:0] eligible = '0;
       int choice;
-      bit [15:0] reserved_next = reserved >> 1;
       bit head_valid = queue.size() != 0;
       flit_t head;
       flit_t taken_item = out.taken_item;
       bit accept_last = out.taken && taken_item.last;
       bit marker, take_marker, send_flit;
       for (int e = 0; e < engines; e++)
-        eligible[e] = pending[e] != 0 && !reserved[arrival[e]] && outstanding < FLIT_FIFO_DEPTH;
+        eligible[e] = pending[e] != 0 && outstanding < depth;
       choice = rotate_pick(eligible, previous, engines);
-      reserved_next[0] = 0;
-      if (choice >= 0) reserved_next[arrival[choice] - 1] = 1;
       if (head_valid) head = queue[0];
       marker = head_valid && head.bytes == 0;
       take_marker = marker && completion_space && !accept_last;
@@ -1349,15 +1349,15 @@ package dtpack_model_pkg;
       for (int e = 0; e < engines; e++) begin
         pending[e] = rst ? 0 : (pending[e] + int'(ready_seen[e]) - int'(choice == e)) & 8'hFF;
         ready_seen[e] = !rst && flit_ready[e];
-        grant[e] = !rst && choice == e;
+        delay_line[e][0] = choice == e;
+        grant[e] = !rst && delay_line[e][delay[e]];
+        delay_line[e] = rst ? '0 : delay_line[e] << 1;
       end
       if (rst) begin
-        reserved = '0;
         previous = engines - 1;
         outstanding = 0;
         return;
       end
-      reserved = reserved_next;
       if (choice >= 0) previous = choice;
       outstanding += int'(choice >= 0) - int'(take_marker || send_flit);
     endfunction

@@ -80,10 +80,12 @@ module axil_port (
   logic data_held_next;
   logic read_held_next;
 
-  // handshakes on the address and data channels
-  assign address_take = axil_rst_n && core_rst_n && s_axil_awvalid && s_axil_awready;
-  assign data_take = axil_rst_n && core_rst_n && s_axil_wvalid && s_axil_wready;
-  assign read_take = axil_rst_n && core_rst_n && s_axil_arvalid && s_axil_arready;
+  // handshakes on the address and data channels. The readies are registered
+  // from rst_n at the edge before, so a handshake can still fall at an edge
+  // with rst_n low; it is taken and answered with SLVERR.
+  assign address_take = axil_rst_n && s_axil_awvalid && s_axil_awready;
+  assign data_take = axil_rst_n && s_axil_wvalid && s_axil_wready;
+  assign read_take = axil_rst_n && s_axil_arvalid && s_axil_arready;
 
   always_ff @(posedge axil_clk) begin
     if (s_axil_awvalid && s_axil_awready) begin

@@ -22,30 +22,29 @@ module flit_port import dtpack_pkg::*; #(
   output logic [31:0] completion_data
 );
 
-  // a grant comes back as a flit at the spine after the grant registers at
+  // A grant comes back as a flit at the spine after the grant registers at
   // the source and the column, the flit register in the engine and one merge
-  // stage per column crossed
-  localparam int GRANT_TO_ARRIVAL = 3;
+  // stage per column crossed. Grants to nearer columns are held back so that
+  // every flit arrives ARRIVAL cycles after its grant, and one grant a cycle
+  // then never meets another flit in a chain or at the spine.
   localparam int WEST = (NUM_ENGINES + 1) / 2;
-  localparam int MAX_OFFSET = GRANT_TO_ARRIVAL + WEST;
+  localparam int ARRIVAL = 3 + WEST;
   localparam int CHAIN_W = 539;
   localparam int OUT_W = 596;
-  localparam int FIFO_LOG2 = 3;
 
-  function automatic int arrival_offset(int e);
-    return GRANT_TO_ARRIVAL + ((e < WEST) ? (WEST - e) : (e - WEST + 1));
-  endfunction
+  // grants out, flits in flight and queued, cover the ARRIVAL + 2 cycles from
+  // a grant to its pop, so that the port carries one flit a cycle
+  localparam int FIFO_LOG2 = (ARRIVAL + 2 > FLIT_FIFO_DEPTH) ? 4 : 3;
+  localparam int FIFO_DEPTH = 1 << FIFO_LOG2;
 
   logic [NUM_ENGINES-1:0] ready_seen;
   logic [7:0] pending [NUM_ENGINES];
-  logic [MAX_OFFSET:1] reserved;
   logic [FIFO_LOG2:0] outstanding;
   logic [NUM_ENGINES-1:0] eligible;
   logic grant_any;
   logic [2:0] grant_choice;
   logic [NUM_ENGINES-1:0] grant_now;
   logic [2:0] previous;
-  logic [MAX_OFFSET:1] reserved_next;
 
   logic arrive;
   logic [CHAIN_W-1:0] arrive_flit;
@@ -92,11 +91,10 @@ module flit_port import dtpack_pkg::*; #(
     end
   end
 
-  // one grant per cycle, to an engine whose arrival cycle is free
+  // one grant per cycle while the queue has room for it
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      eligible[e] = pending[e] != 0 && !reserved[arrival_offset(e)]
-                    && outstanding < (FIFO_LOG2 + 1)'(FLIT_FIFO_DEPTH);
+      eligible[e] = pending[e] != 0 && outstanding < (FIFO_LOG2 + 1)'(FIFO_DEPTH);
     end
   end
 
@@ -110,30 +108,43 @@ module flit_port import dtpack_pkg::*; #(
     .grant(grant_now)
   );
 
-  always_comb begin
-    for (int k = 1; k <= MAX_OFFSET; k++) begin
-      reserved_next[k] = (k < MAX_OFFSET) ? reserved[k + 1] : 1'b0;
-      for (int e = 0; e < NUM_ENGINES; e++) begin
-        if (grant_now[e] && arrival_offset(e) == k + 1) begin
-          reserved_next[k] = 1'b1;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved <= '0;
       previous <= 3'(NUM_ENGINES - 1);
       outstanding <= '0;
-      flit_grant <= '0;
     end else begin
-      reserved <= reserved_next;
       if (grant_any) begin
         previous <= grant_choice;
       end
       outstanding <= outstanding + (FIFO_LOG2 + 1)'(grant_any) - (FIFO_LOG2 + 1)'(fifo_pop);
-      flit_grant <= grant_now;
+    end
+  end
+
+  // grant delay lines, one cycle per column nearer the spine than the
+  // farthest west column
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_grant
+    localparam int DELAY = (e < WEST) ? e : 2 * WEST - 1 - e;
+
+    logic [DELAY:0] line;
+
+    assign line[0] = grant_now[e];
+
+    if (DELAY > 0) begin : g_delay
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          line[DELAY:1] <= '0;
+        end else begin
+          line[DELAY:1] <= line[DELAY-1:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        flit_grant[e] <= 1'b0;
+      end else begin
+        flit_grant[e] <= line[DELAY];
+      end
     end
   end
 

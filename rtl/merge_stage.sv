@@ -27,7 +27,7 @@ module merge_stage #(
     end
   end
 
-  // the grant reservation keeps the chain free of collisions. disable iff
+  // equal grant-to-spine delays keep the chain free of collisions. disable iff
   // reads rst after the edge, which keeps the check off at the first edge
   // while the reset flop still shows its power-up value
   assert property (@(posedge clk) disable iff (rst) !(upstream_valid && local_valid));
