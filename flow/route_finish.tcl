@@ -1,10 +1,28 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
+# The router goes on from its own wires while markers are left, up to four
+# calls. At the pin edge of engine 1's landing SRAM, where two pin edges
+# share one channel, a call of ten rounds once stopped at 24 shorts that the
+# router held a further call might open.
+proc route_closed {} {
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  for {set call 1} {$call <= 4} {incr call} {
+    detailed_route -output_drc $report -verbose 1
+    set file [open $report]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+    puts "route: call $call left $markers markers"
+    if {$markers == 0} {
+      return
+    }
+  }
+}
+
 # The router leaves some dozens of markers, most of them power vias where the
-# SRAM grid meets the core grid. Those vias go, and a second pass of the
-# router, which keeps the sound wires, mends what it can of the rest.
+# SRAM grid meets the core grid. Those vias go, and the router, which keeps
+# the sound wires, mends the rest.
 repair_pdn_vias -all
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+route_closed
 
 # one read of the extracted wires for each corner, or the fast corner keeps
 # the estimates
@@ -54,7 +72,7 @@ if {$count != 0} {
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  route_closed
   annotate
   lassign [crossing_gaps $crossing] slow_gap fast_gap
   puts [format "crossing: clk minus axil_clk %.1f and %.1f ps after the change, %d delay buffers" \
@@ -125,7 +143,7 @@ proc route_changed {} {
   }
   puts "closing: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  route_closed
 }
 
 note_nets
