@@ -230,9 +230,13 @@ run-scan-flush:
 # the layout held to the floorplan, scan and flow targets
 
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) CONFIG=flow/config.mk CHAINS=$(FLOW)/reports/asap7/dtpack/base/scan_chains.txt
-ROUTE_DRC = $(FLOW)/reports/asap7/dtpack/base/5_route_drc.rpt
 
-.PHONY: check-floorplan run-check-floorplan check-flow final-netlist equiv-final signoff-function signoff-early signoff signoff-base ci
+# the flow folder of the layout that run-check-flow reads, which may be
+# another build's
+CHECK_FLOW_LAYOUT ?= $(FLOW)
+ROUTE_DRC = $(CHECK_FLOW_LAYOUT)/reports/asap7/dtpack/base/5_route_drc.rpt
+
+.PHONY: check-floorplan run-check-floorplan check-flow run-check-flow final-netlist equiv-final signoff-function signoff-early signoff signoff-base ci
 
 # the floorplan's power check, seen to fail on an SRAM strap whose cuts to
 # M7 are taken out; passes only when the check stops on its own count
@@ -256,12 +260,32 @@ run-check-floorplan:
 	[ $$status -eq 0 ] && grep -q '^FLOORPLAN PASS' $(BUILD_DIR)/check_floorplan.log
 
 check-flow: final
-	@for corner in slow fast; do \
-	  $(CHECK_ENV) DEF=$(FLOW)/final.def SPEF=$(RESULTS)/6_final.spef CORNER=$$corner openroad -threads 4 -exit -no_init scripts/check_flow.tcl \
-	    > $(BUILD_DIR)/check_flow_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/check_flow_$$corner.log; exit 1; } & \
-	done; wait
-	python3 scripts/check_flow.py $(BUILD_DIR)/check_flow_slow.log $(BUILD_DIR)/check_flow_fast.log $(ROUTE_DRC) \
-	  signoff/pending
+	$(MAKE) --no-print-directory run-check-flow
+
+# Both modes at both corners, one session each and all four at once, with
+# the layout checks in the first. The verdict is read even when a session
+# failed, so that the findings of the others are printed.
+CHECK_FLOW_SESSIONS = func_slow func_fast shift_slow shift_fast
+CHECK_FLOW_THREADS = 2
+
+run-check-flow:
+	@mkdir -p $(BUILD_DIR); pids=; layout=1; \
+	for session in $(CHECK_FLOW_SESSIONS); do \
+	  mode=$${session%_*}; \
+	  $(CHECK_ENV) DEF=$(CHECK_FLOW_LAYOUT)/final.def SPEF=$(CHECK_FLOW_LAYOUT)/results/asap7/dtpack/base/6_final.spef \
+	    MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$${session#*_} LAYOUT_CHECKS=$$layout \
+	    openroad -threads $(CHECK_FLOW_THREADS) -exit -no_init scripts/check_flow.tcl \
+	    > $(BUILD_DIR)/check_flow_$$session.log 2>&1 & \
+	  pids="$$pids $$!"; layout=0; \
+	done; \
+	status=0; set -- $$pids; \
+	for session in $(CHECK_FLOW_SESSIONS); do \
+	  wait $$1 || { echo "check-flow: session $$session failed"; tail -5 $(BUILD_DIR)/check_flow_$$session.log; status=1; }; \
+	  shift; \
+	done; \
+	python3 scripts/check_flow.py $(foreach session,$(CHECK_FLOW_SESSIONS),$(BUILD_DIR)/check_flow_$(session).log) \
+	  $(ROUTE_DRC) signoff/pending || status=1; \
+	exit $$status
 
 # the last netlist of the flow, scan stitched, for the equivalence proof
 final-netlist: route
@@ -347,6 +371,49 @@ landing-probe-1.0:
 	  PROBE_RTL="$(addprefix $(BUILD_DIR)/probe/release_1.0/,$(RTL_FILES))" \
 	  PROBE_MODEL=$(BUILD_DIR)/probe/release_1.0/model/dtpack_model.sv
 
+# Flit shares on a saturated flit port at six and eight engines, with
+# m_axis_tready high and repeating 1,1,1,0,0, and the dense rate of eight
+# engines, each run a build of its own engine count. flit-share-before takes
+# the flit port, round robin, merge stage and model of the revision before
+# the grant fix, whose runs fail.
+FLIT_SHARE_RUNS = 6:flit_share 6:flit_share:11100 8:flit_share 8:flit_share:11100 8:dense_rate
+FLIT_SHARE_RTL ?= $(RTL_FILES)
+FLIT_SHARE_MODEL ?= model/dtpack_model.sv
+FLIT_SHARE_DIR ?= $(BUILD_DIR)/flit_share/current
+FLIT_SHARE_SOURCES = $(FLIT_SHARE_RTL) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv \
+  $(FLIT_SHARE_MODEL) tb/dtpack_tb_pkg.sv tb/dtpack_tb.sv
+FLIT_SHARE_BEFORE = 342f022
+FLIT_SHARE_BEFORE_DIR = $(BUILD_DIR)/flit_share/$(FLIT_SHARE_BEFORE)
+
+.PHONY: flit-share flit-share-before
+
+flit-share:
+	@rm -rf $(FLIT_SHARE_DIR) && mkdir -p $(FLIT_SHARE_DIR); status=0; \
+	for run in $(FLIT_SHARE_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  name=$$2_$$1$${3:+_$$3}; log=$(FLIT_SHARE_DIR)/$$name.log; \
+	  $(call flit_share_sim,$$1) +test=$$2 $${3:++tready=$$3} > $$log 2>&1; code=$$?; \
+	  summary=$$(grep -E "^$$2: [0-9]+ engines" $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "flit-share: $$name passed, $$summary"; \
+	  else \
+	    echo "flit-share: $$name failed, exit $$code, $${summary:-no result} ($$(grep -m 1 -E '^BENCH FAIL|$(SIM_ERROR_LINES)' $$log))"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+flit-share-before:
+	rm -rf $(FLIT_SHARE_BEFORE_DIR)
+	mkdir -p $(FLIT_SHARE_BEFORE_DIR)/rtl $(FLIT_SHARE_BEFORE_DIR)/model
+	cp $(RTL_FILES) $(FLIT_SHARE_BEFORE_DIR)/rtl
+	for file in rtl/flit_port.sv rtl/round_robin.sv rtl/merge_stage.sv model/dtpack_model.sv; do \
+	  git show $(FLIT_SHARE_BEFORE):$$file > $(FLIT_SHARE_BEFORE_DIR)/$$file || exit 1; \
+	done
+	$(MAKE) --no-print-directory flit-share FLIT_SHARE_DIR=$(FLIT_SHARE_BEFORE_DIR)/runs \
+	  FLIT_SHARE_RTL="$(addprefix $(FLIT_SHARE_BEFORE_DIR)/,$(RTL_FILES))" \
+	  FLIT_SHARE_MODEL=$(FLIT_SHARE_BEFORE_DIR)/model/dtpack_model.sv
+
 # threshold mix, clock gating and utilization at the floorplan and on the
 # final layout
 .PHONY: stats
@@ -361,7 +428,7 @@ stats: final
 	done
 
 # the test command
-ci: signoff-function xcheck random-start check-floorplan fault-grid signoff-early scan-flush check-flow equiv-final eco-bench
+ci: signoff-function xcheck random-start check-floorplan fault-grid signoff-early scan-flush check-flow equiv-final eco-bench flit-share
 
 # hand-off views of a routed layout; each revision names its own database and
 # folder

@@ -78,7 +78,8 @@
       "+test=pack16",
       "+test=pack16 +latency_min=1 +per_engine=32",
       "+test=count_bits",
-      "+test=copy_order"
+      "+test=copy_order",
+      "+test=reset_handshake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 --- a/tb/dtpack_tb.sv
 +++ b/tb/dtpack_tb.sv
-@@ -234,9 +234,10 @@
+@@ -240,9 +240,10 @@
  
    // messages and predictions
  
@@ -13,7 +13,7 @@
      block_t map[$];
      c.source = source;
      if (m.endless) begin
-@@ -250,7 +251,7 @@
+@@ -256,7 +257,7 @@
        m.candidates.push_back(c);
        return;
      end
@@ -22,7 +22,7 @@
      take_map(c, map);
      m.candidates.push_back(c);
    endfunction
-@@ -1058,7 +1059,7 @@
+@@ -1067,7 +1068,7 @@
      reg_expect(REG_DESC_LEVEL, 0);
      reg_expect(REG_CPL_LEVEL, 0);
      reg_expect(REG_DONE_COUNT, 32'(completions_since_reset));
@@ -31,7 +31,7 @@
    endtask
  
    function automatic void set_latency(int minimum, int maximum);
-@@ -1642,15 +1643,16 @@
+@@ -1651,15 +1652,16 @@
      reg_expect(REG_CONFIG, 32'(engines));
      reg_expect(REG_CONTROL, 0);
      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -53,7 +53,7 @@
      check_idle();
  
      // read-only and unmapped addresses
-@@ -2098,6 +2100,8 @@
+@@ -2330,6 +2332,8 @@
      $display("FIGURE cycles %0d", cycle - start);
    endtask
  
@@ -62,7 +62,7 @@
    // sequence
  
    initial begin : main
-@@ -2124,7 +2128,11 @@
+@@ -2359,7 +2363,11 @@
        "pack16": test_pack16();
        "count_bits": test_count_bits();
        "copy_order": test_copy_order();

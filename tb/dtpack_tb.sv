@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module dtpack_tb;
+module dtpack_tb #(
+  parameter int NUM_ENGINES = 3
+);
 
   import dtpack_pkg::*;
   import dtpack_model_pkg::*;
@@ -74,7 +76,9 @@ module dtpack_tb;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
 
-  dtpack dut (
+  dtpack #(
+    .NUM_ENGINES(NUM_ENGINES)
+  ) dut (
     .clk(clk),
     .axil_clk(axil_clk),
     .rst_n(rst_n),
@@ -179,6 +183,7 @@ module dtpack_tb;
   longint measure_end_cycle = -1;
   longint measure_end_bytes = 0;
   longint window_bytes[8] = '{default: 0};
+  longint engine_bytes[8] = '{default: 0};
 
   bit logging = 1'b0;
   int flit_engines[$];
@@ -216,6 +221,7 @@ module dtpack_tb;
   int b_count = 0;
   int ar_count = 0;
   int r_count = 0;
+  int reset_handshakes = 0;
   bit b_waiting = 1'b0;
   logic [1:0] b_held = '0;
   bit r_waiting = 1'b0;
@@ -378,6 +384,7 @@ module dtpack_tb;
     if (logging) flit_engines.push_back(engine);
     if (measuring && measure_start_cycle >= 0 && measure_end_cycle < 0) window_bytes[engine] += size;
     bytes_accepted += size;
+    engine_bytes[engine] += size;
     if (measuring) begin
       if (measure_start_cycle < 0 && bytes_accepted >= measure_from) begin
         measure_start_cycle = cycle;
@@ -835,12 +842,13 @@ module dtpack_tb;
       ar_count = 0;
       r_count = 0;
     end else begin
-      // an access is taken only at an edge with rst_n high, so the master keeps its valid up otherwise
-      aw = s_axil_awvalid && s_axil_awready && rst_n;
-      w = s_axil_wvalid && s_axil_wready && rst_n;
+      // valid and ready high make a transfer at an edge with rst_n low too
+      aw = s_axil_awvalid && s_axil_awready;
+      w = s_axil_wvalid && s_axil_wready;
       b = s_axil_bvalid && s_axil_bready;
-      ar = s_axil_arvalid && s_axil_arready && rst_n;
+      ar = s_axil_arvalid && s_axil_arready;
       r = s_axil_rvalid && s_axil_rready;
+      if (!rst_n) reset_handshakes += int'(aw) + int'(w) + int'(ar);
       if (b) begin
         if (aw_count <= b_count || w_count <= b_count) fail("write response without an accepted write");
         if (s_axil_bresp != RESP_OKAY && s_axil_bresp != RESP_SLVERR) fail($sformatf("bresp %0d", s_axil_bresp));
@@ -1040,6 +1048,7 @@ module dtpack_tb;
   function automatic void set_engines(logic [31:0] data);
     engines = int'(data[3:0]);
     if (data[31:4] != 0 || engines < 3 || engines > 8) fail($sformatf("CONFIG reads %h, not 3 to 8 engines", data));
+    if (engines != NUM_ENGINES) fail($sformatf("CONFIG reads %0d engines, the bench built %0d", engines, NUM_ENGINES));
     registers.engines = engines;
     model.set_engines(engines);
   endfunction
@@ -2025,6 +2034,229 @@ module dtpack_tb;
     $display("FIGURE cycles %0d", cycle - start);
   endtask
 
+  // contiguous 16-byte blocks on every engine, more than the flit port
+  // carries from five engines on. every engine must keep a fair share of the
+  // flits while all of them pack. each engine runs one message of its own
+  // copy of the program, because with one handle the dispatcher may queue a
+  // second message on an engine whose cache holds it. +tready repeats a
+  // string of m_axis_tready values, such as 11100
+  task automatic test_flit_share();
+    Datatype contiguous = TypeFactory::dense("dense16", 16, 16);
+    Datatype copies[$];
+    MessageRecord batch[$];
+    string pattern = "1";
+    longint window = 3000;
+    longint opening[8];
+    longint sent[8];
+    longint from, total;
+    real mean;
+    int least;
+    bit started, finished;
+    void'($value$plusargs("tready=%s", pattern));
+    if (!flit_pattern.set_sequence(pattern)) fail($sformatf("bench: tready pattern %s", pattern));
+    write_copies(contiguous, 0, copies);
+    set_latency(20, 40);
+    set_enable(1);
+    from = cycle;
+    for (int e = 0; e < engines; e++)
+      batch.push_back(send(copies[e], 48'h20_0000_0000 + 48'(e) * 48'h100_0000, 2500, "flit share"));
+
+    // the window opens once every engine has made a host request
+    do begin
+      clk_tick();
+      started = pending.size() == 0 && presented == null;
+      for (int e = 0; e < engines; e++) started &= host_seen[e].size() > 0;
+      if (cycle - from > 2000) fail("bench: not every engine started within 2000 cycles");
+    end while (!started);
+    foreach (opening[e]) opening[e] = engine_bytes[e];
+    from = cycle;
+    do begin
+      clk_tick();
+      finished = 1'b0;
+      foreach (batch[i]) finished |= batch[i].last_seen;
+    end while (cycle - from < window && !finished);
+
+    total = 0;
+    least = 0;
+    foreach (sent[e]) begin
+      sent[e] = engine_bytes[e] - opening[e];
+      if (e < engines) total += sent[e];
+      if (e < engines && sent[e] < sent[least]) least = e;
+    end
+    mean = real'(total) / engines;
+    for (int e = 0; e < engines; e++)
+      $display("flit_share: engine %0d sent %0d bytes, %.1f%% of the mean", e, sent[e], 100.0 * sent[e] / mean);
+    $display("flit_share: %0d engines, tready %s, %0d cycles from cycle %0d: %0d bytes, %.2f bytes per cycle, least %0d on engine %0d (%.1f%% of the mean %.0f)",
+             engines, pattern, cycle - from, from, total, real'(total) / (cycle - from), sent[least], least,
+             100.0 * sent[least] / mean, mean);
+    if (cycle - from < 1000) fail($sformatf("bench: a message ended %0d cycles into the window", cycle - from));
+    if (sent[least] < 0.9 * mean)
+      fail($sformatf("engine %0d sent %0d bytes in %0d cycles, under 90%% of the mean of %0d engines (%.0f)", least,
+                     sent[least], cycle - from, engines, mean));
+
+    // the rest of the messages is dropped by rst_n
+    flit_pattern.set(100);
+    core_reset_pulse();
+  endtask
+
+  // the specification's dense 8-byte elements, 16 descriptors of 4 KiB on
+  // every engine, with host latencies drawn from 1 to 237 cycles. eight
+  // engines need all of the host and flit buses, one line and one flit a cycle
+  task automatic test_dense_rate();
+    Datatype dense = TypeFactory::dense("dense8", 8, 8);
+    int per_engine = 16;
+    int elements = 512;
+    longint total, start, cycles;
+    real rate, cap, engine_rate;
+    write_program(dense, 0);
+    set_latency(1, 237);
+    set_enable(1);
+    total = longint'(engines) * per_engine * elements * 8;
+    start_measure(total, 8);
+    start = cycle;
+    for (int i = 0; i < engines * per_engine; i++)
+      void'(send(dense, 48'h2800_0000 + 48'(i) * 48'h1_0000, elements, "dense rate"));
+    wait_quiet();
+    rate = measured_rate();
+    cycles = measure_end_cycle - measure_start_cycle;
+    cap = (engines < 8) ? 8.0 * engines : 64.0;
+    for (int e = 0; e < engines; e++) begin
+      engine_rate = real'(window_bytes[e]) / cycles;
+      $display("dense_rate: engine %0d sent %0d bytes, %.3f bytes per cycle in the window", e, window_bytes[e],
+               engine_rate);
+    end
+    $display("dense_rate: %0d engines, %0d bytes in cycles %0d to %0d, %.3f bytes per cycle, %.3f per engine, %.1f%% of %.0f",
+             engines, measure_end_bytes - measure_start_bytes, measure_start_cycle, measure_end_cycle, rate,
+             rate / engines, 100.0 * rate / cap, cap);
+    $display("FIGURE dense_rate_bytes_per_cycle %.4f", rate);
+    $display("FIGURE cycles %0d", cycle - start);
+    if (rate < 0.99 * cap) fail($sformatf("%0d engines packed %.3f bytes per cycle, under 99%% of %.0f", engines, rate, cap));
+    // an engine's own bytes are counted over the window of the total, so
+    // each is held to 95% of an even share, as in the workload run
+    for (int e = 0; e < engines; e++) begin
+      engine_rate = real'(window_bytes[e]) / cycles;
+      if (engine_rate < 0.95 * cap / engines)
+        fail($sformatf("engine %0d packed %.3f bytes per cycle, under 95%% of an even share of %.0f", e, engine_rate,
+                       cap));
+    end
+  endtask
+
+  // AXI4-Lite handshakes at an axil_clk edge with rst_n low, whose ready was
+  // registered with rst_n high. phase 0 takes rst_n low first at a clk edge
+  // between axil_clk edges, phase 1 at the axil_clk edge of the handshake.
+  // +case runs one of the six, 0 to 2 at phase 0 and 3 to 5 at phase 1
+  task automatic test_reset_handshake();
+    int only = -1;
+    void'($value$plusargs("case=%d", only));
+    for (int index = 0; index < 6; index++) begin
+      if (only >= 0 && index != only) continue;
+      case (index % 3)
+        0: reset_read(index / 3);
+        1: reset_write(index / 3, 1'b0);
+        default: reset_write(index / 3, 1'b1);
+      endcase
+    end
+  endtask
+
+  // rst_n low for six clk edges, from the next one or from the one after it
+  task automatic reset_six(int phase, output longint rose);
+    if (phase == 1) clk_tick();
+    rst_n = 1'b0;
+    clk_tick(6);
+    rst_n = 1'b1;
+    rose = cycle;
+  endtask
+
+  // the port answers once, then serves a normal read
+  task automatic after_reset(string what, int reads, int writes, int handshakes);
+    int b_before, r_before;
+    clk_tick(100);
+    b_before = b_count;
+    r_before = r_count;
+    if (reset_handshakes != handshakes)
+      fail($sformatf("bench: %s made %0d handshakes at edges with rst_n low, expected %0d", what, reset_handshakes,
+                     handshakes));
+    if (b_count != writes || r_count != reads)
+      fail($sformatf("%s: %0d write and %0d read responses, expected %0d and %0d", what, b_count, r_count, writes,
+                     reads));
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 0);
+    clk_tick(40);
+    if (b_count != b_before || r_count != r_before + 2)
+      fail($sformatf("%s: %0d write and %0d read responses to two normal reads", what, b_count - b_before,
+                     r_count - r_before));
+  endtask
+
+  task automatic reset_read(int phase);
+    string what = $sformatf("read at phase %0d", phase);
+    int handshakes = reset_handshakes;
+    int reads = r_count;
+    int writes = b_count;
+    longint rose;
+    axil_tick();
+    if (!s_axil_arready) fail($sformatf("bench: %s: arready low with the port idle", what));
+    forked_data = '1;
+    fork
+      axil_read(REG_ID, forked_data, forked_response);
+    join_none
+    reset_six(phase, rose);
+    while (read_busy && cycle - rose < 300) clk_tick();
+    if (read_busy) fail($sformatf("%s: no response in the 300 cycles after rst_n rose", what));
+    if (forked_response != int'(RESP_SLVERR) || forked_data != 0)
+      fail($sformatf("%s: response %0d data %h, expected SLVERR and 0", what, forked_response, forked_data));
+    after_reset(what, reads + 1, writes, handshakes + 1);
+    $display("reset_handshake: %s answered with SLVERR and 0", what);
+  endtask
+
+  // a CONTROL write whose data follows its address into rst_n, or a store
+  // write taken whole at the edge with rst_n low, which must leave the word
+  task automatic reset_write(int phase, bit whole);
+    string what = $sformatf("write data at phase %0d", phase);
+    int word = 900 + phase;
+    int handshakes, reads, writes;
+    longint rose;
+    if (whole) begin
+      what = $sformatf("store write at phase %0d", phase);
+      reg_write(STORE_BASE + 16'(8 * word), 32'h600D_0000 + 32'(word));
+      reg_write(STORE_BASE + 16'(8 * word + 4), 32'h600D_1000 + 32'(word));
+    end
+    reads = r_count;
+    writes = b_count;
+    handshakes = reset_handshakes;
+    axil_tick();
+    write_busy = 1'b1;
+    s_axil_awaddr = whole ? STORE_BASE + 16'(8 * word + 4) : REG_CONTROL;
+    s_axil_wdata = whole ? 32'hBAD0_0000 + 32'(word) : 32'h1;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = whole;
+    if (!whole) begin
+      do axil_tick(); while (!aw_fire);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b1;
+    end
+    if (!s_axil_wready || (whole && !s_axil_awready))
+      fail($sformatf("bench: %s: ready low before the edge", what));
+    fork
+      reset_six(phase, rose);
+      begin
+        do axil_tick(); while (!w_fire);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+    join
+    while (b_count == writes && cycle - rose < 300) clk_tick();
+    if (b_count == writes) fail($sformatf("%s: no response in the 300 cycles after rst_n rose", what));
+    if (b_resp != RESP_SLVERR) fail($sformatf("%s: response %0d, expected SLVERR", what, b_resp));
+    write_busy = 1'b0;
+    after_reset(what, reads, writes + 1, handshakes + (whole ? 2 : 1));
+    if (whole) begin
+      reg_expect(STORE_BASE + 16'(8 * word), 32'h600D_0000 + 32'(word));
+      reg_expect(STORE_BASE + 16'(8 * word + 4), 32'h600D_1000 + 32'(word));
+    end
+    $display("reset_handshake: %s answered with SLVERR", what);
+  endtask
+
   // a store write that leaves a word as it was still restarts a copy that covers it
   task automatic rewrite_word(Datatype t, int index);
     int word = (t.store_address + index) % STORE_WORDS;
@@ -2121,6 +2353,9 @@ module dtpack_tb;
       "axil_reset": test_axil_reset();
       "registers": test_registers();
       "review": test_review();
+      "flit_share": test_flit_share();
+      "dense_rate": test_dense_rate();
+      "reset_handshake": test_reset_handshake();
       "pack16": test_pack16();
       "count_bits": test_count_bits();
       "copy_order": test_copy_order();

@@ -465,6 +465,8 @@ package dtpack_tb_pkg;
     int period;
     int left;
     bit state;
+    bit repeated[$];
+    int position;
 
     function new(int percent = 100, int burst = 1);
       set(percent, burst);
@@ -476,6 +478,18 @@ package dtpack_tb_pkg;
       period = 0;
       left = 0;
       state = 1;
+      repeated.delete();
+      position = 0;
+    endfunction
+
+    // the values of a string of 0 and 1, repeated
+    function bit set_sequence(string values);
+      set(0);
+      foreach (values[i]) begin
+        if (values[i] != "0" && values[i] != "1") return 0;
+        repeated.push_back(values[i] == "1");
+      end
+      return repeated.size() > 0;
     endfunction
 
     // ready for one cycle in every period
@@ -486,6 +500,11 @@ package dtpack_tb_pkg;
     endfunction
 
     function bit next();
+      if (repeated.size() > 0) begin
+        bit value = repeated[position];
+        position = (position + 1) % repeated.size();
+        return value;
+      end
       if (period > 0) begin
         if (left == 0) begin
           left = period - 1;
