@@ -1,6 +1,7 @@
 # openroad -exit scripts/check_flow.tcl, with DEF (a routed layout), SPEF
-# (its extracted wires) and CORNER in the environment; prints one FLOW line
-# per finding for scripts/check_flow.py
+# (its extracted wires), MODE, SDC (the mode's constraints), CORNER and
+# LAYOUT_CHECKS (1 in one session of the four) in the environment; prints one
+# FLOW line per finding for scripts/check_flow.py
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -14,10 +15,12 @@ foreach sram $srams {
   read_lef $platform/lef/$sram.lef
 }
 
-# one corner a session, as sign-off times it: with both loaded, the
-# extracted parasitics reached the slow corner only and the fast corner's
-# clock trees were timed without wires
+# one mode and one corner a session, as sign-off times them: with both
+# corners loaded, the extracted parasitics reached the slow corner only and
+# the fast corner's clock trees were timed without wires
+set mode $::env(MODE)
 set corner $::env(CORNER)
+puts "FLOW-SESSION $mode $corner"
 set process [dict get {slow SS fast FF} $corner]
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -33,60 +36,90 @@ read_def $::env(DEF)
 # constraints as sign-off reads them after the clock tree
 set ::clock_tree_built 1
 puts "FLOW-SDC begin"
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC)
 puts "FLOW-SDC end"
 set_propagated_clock [all_clocks]
 
-# illegal macros
-set block [ord::get_db_block]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
+# An ICG held open at SE passes no rising edge in OpenSTA, which left every
+# gated register untimed in scan shift. Where scan_en is held at 1, the case
+# value moves from the port to the scan flops' SE pins, and the clock gates'
+# checks at SE, which the constant kept untimed, are turned off.
+set scan_enable [get_ports scan_en]
+if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] eq "1"} {
+  set held {}
+  set gates {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ ICG*"] -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gates $pin
+    } else {
+      lappend held $pin
+    }
   }
+  unset_case_analysis $scan_enable
+  set_case_analysis 1 $held
+  set_disable_timing -from CLK -to SE [get_cells -of_objects $gates]
+  puts "FLOW-CASE scan_en held at 1 on [llength $held] scan flops, [llength $gates] clock gates without checks at SE"
 }
-foreach a $macros {
-  if {![$a isFixed]} {
-    puts "FLOW macro [$a getName] not fixed"
+
+# macros, supplies and routes, in one session only
+if {$::env(LAYOUT_CHECKS)} {
+  puts "FLOW-LAYOUT begin"
+
+  # illegal macros
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
   }
-  set box [$a getBBox]
-  set die [$block getDieArea]
-  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    puts "FLOW macro [$a getName] outside the die"
-  }
-  foreach b $macros {
-    if {[$a getName] < [$b getName]} {
-      set other [$b getBBox]
-      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-        puts "FLOW macro [$a getName] overlaps [$b getName]"
+  foreach a $macros {
+    if {![$a isFixed]} {
+      puts "FLOW macro [$a getName] not fixed"
+    }
+    set box [$a getBBox]
+    set die [$block getDieArea]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "FLOW macro [$a getName] outside the die"
+    }
+    foreach b $macros {
+      if {[$a getName] < [$b getName]} {
+        set other [$b getBBox]
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+          puts "FLOW macro [$a getName] overlaps [$b getName]"
+        }
       }
     }
   }
-}
 
-# unconnected supplies: every supply pin of every instance on its net
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
+  # unconnected supplies: every supply pin of every instance on its net
+  set unconnected 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
     }
   }
-}
-puts "FLOW-COUNT unconnected_supply_pins $unconnected"
+  puts "FLOW-COUNT unconnected_supply_pins $unconnected"
 
-# unrouted nets: signal nets with two or more pins and no wire
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
+  # unrouted nets: signal nets with two or more pins and no wire
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
+  puts "FLOW-COUNT unrouted_nets $unrouted"
+  puts "FLOW-LAYOUT end"
 }
-puts "FLOW-COUNT unrouted_nets $unrouted"
 
 # Timing reads the flow's extracted wires. The check's own extraction from
 # the DEF gave the clock nets, which carry a non-default rule, no wire
@@ -96,7 +129,8 @@ read_spef $::env(SPEF)
 puts "FLOW-CHECK-SETUP begin"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "FLOW-CHECK-SETUP end"
-puts [format "FLOW-SLACK setup_%s %.1f" $corner [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts [format "FLOW-SLACK hold_%s %.1f" $corner [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts [format "FLOW-SLACK setup_%s_%s %.1f" $mode $corner [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts [format "FLOW-SLACK hold_%s_%s %.1f" $mode $corner [expr {1e12 * [sta::worst_slack_cmd min]}]]
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
+puts "FLOW-END"

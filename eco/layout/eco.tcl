@@ -441,7 +441,8 @@ set open_nets [dict keys $touched]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets $open_nets]
 set_dont_touch [loop_nets]
-repair_timing -hold -hold_margin 0.003
+# 4 ps, as in the flow's closing repair, because this one too runs on the routed database
+repair_timing -hold -hold_margin 4
 
 # Slew and load of the new nets: the long wire from one staged copy reached
 # 0.93 ns of slew and 64 fF at SS in the ECO's first sign-off run (r08). Only
