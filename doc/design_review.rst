@@ -417,3 +417,62 @@ finding and what covers it. Runs r11a and r11 hold the figures.
        whatever the synthesized area.
      - run r11g: 58.2% at the floorplan and 59.2% placed in the freeze's
        outline; the final figures are in the README
+
+Flit arbitration and the AXI4-Lite reset edge
+---------------------------------------------
+
+The flit grants at equal arrival delay and the answer to an AXI4-Lite
+handshake at an ``axil_clk`` edge with ``rst_n`` low change the architecture.
+The rows below give the failing cases behind them, and the skew between the
+two clock pins at the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - From five engines up a grant to a farther column reserved the arrival
+       cycle that a nearer column looked at next, so the round robin passed
+       that column for ever. Six engines running the 16-byte stride program
+       sent 38,208, 33,408, 8,448, 2,240, 35,328 and 39,936 bytes in 3,000
+       cycles.
+     - serious
+     - Each grant is held back in a delay line of its engine, so that every
+       flit reaches the spine 3 + ``WEST`` cycles after its grant. No arrival
+       cycle is reserved, and every engine with a flit pending takes part in
+       the round robin.
+     - ``flit_share`` at six and eight engines, with ``m_axis_tready`` high
+       and repeating 1, 1, 1, 0, 0 (``make flit-share``)
+   * - F2
+     - At eight engines at most 8 granted flits were outside the spine
+       queue against 9 cycles from a grant to its pop, which held dense
+       8-byte data to 64/9 bytes per engine per cycle.
+     - serious
+     - The spine queue holds 16 flits where 3 + ``WEST`` + 2 exceeds 8
+       (seven and eight engines), so the port carries one flit per cycle at
+       every engine count from 3 to 8.
+     - ``dense_rate`` at eight engines (``make flit-share``)
+   * - F3
+     - The readies are registered from ``rst_n`` at the edge before, so an
+       address, data or read handshake at the first ``axil_clk`` edge with
+       ``rst_n`` low was lost and never answered.
+     - serious
+     - Such a handshake is taken, and the access completes with SLVERR (a
+       read returns 0) and has no other effect.
+     - ``reset_handshake``
+   * - F4
+     - The crossing between ``clk`` and ``axil_clk`` has no synchronizer and
+       was timed with the two pins exactly aligned, so no skew between the
+       pins was allowed for.
+     - serious
+     - The block tolerates 30 ps between the pins either way. The functional
+       constraints add it to the uncertainty between the two clocks in both
+       directions (57 ps setup, 38 ps hold), and *Datatype pack engine
+       integration notes*, section *Clocking*, require it of the chip's
+       clock tree.
+     - sign-off's timing of the crossing with the 30 ps skew

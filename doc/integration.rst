@@ -50,12 +50,18 @@ Clocking
 --------
 
 ``clk`` enters at the middle of the south edge and ``axil_clk`` on the west
-edge. Both must come from one source, with the rising edges of ``axil_clk``
-aligned to every second rising edge of ``clk``, because the crossing between
-them is timed as synchronous and has no synchronizer. In scan shift both pins
-carry the 10 ns shift clock. The port budgets count from the mean clock
-arrival at the block's port registers, so the neighbors' budgets are valid
-for any insertion delay of the block's tree.
+edge. Both must come from one source, with a rising edge of ``axil_clk`` at
+every second rising edge of ``clk``, because the crossing between them is
+timed as synchronous and has no synchronizer. The chip's clock tree must
+deliver the two pins within 30 ps of each other, either way. The functional
+constraints time the crossing with this skew as uncertainty between the two
+clocks in both directions, on top of the common uncertainty: 57 ps for setup
+(27 + 30) and 38 ps for hold (8 + 30). In scan shift both pins carry the
+10 ns shift clock (100 MHz), and shift is timed with the pins aligned.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, so the neighbors' budgets are valid for any insertion delay of the
+block's tree.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +144,12 @@ packs 4 KB messages of contiguous blocks.
    * - 520
      - 7.57
      - 7.63
-   * - 1 to 237, at random (``+latency_min=1``, seeds 1 to 3)
-     - 7.98 to 8.03
-     - 15.02 to 15.06
+   * - 1 to 237, drawn uniformly (``+latency_min=1 +per_engine=32``, eight
+       seeds), all engines over the middle three quarters of the bytes
+     - 7.96 to 8.01
+     - 15.87 to 15.92
 
-The rates in the other rows hold when the latency is steady. Responses for one
-tag that arrive back to back take the landing array away from the packer's
-reads, and 16-byte blocks then lose about 6% of their rate, as the last row
-shows. A host DMA unit that returns the lines of one tag at about the pace of
-their requests keeps 16-byte blocks at one block per cycle.
+The other rows are measured at a steady latency.
 
 Packetizer
 ----------
@@ -254,6 +257,12 @@ clock-to-output are given at the clock pins and include the block's clock
 tree. ``scan_en`` is held low in functional mode, so the models have no check
 on it, and ``host_req_addr[5:0]``, which are always zero, have no arc. Scan
 shift is timed in the block's own reports only.
+
+Every SRAM is timed from a Liberty view characterized at the typical corner
+only, with its delays and checks derated by 10%, and sign-off reports the
+paths through an SRAM as estimates. The arcs of the timing models and the
+setup and hold figures of the timing reports that such paths set are
+estimates in the same way.
 
 The wires are extracted in each corner's session. ASAP7 has one set of
 extraction rules, so the two SPEF files hold the same wires and differ only in

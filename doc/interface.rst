@@ -222,11 +222,12 @@ Byte addresses on the AXI4-Lite port. Every access is 32 bits wide.
      -
      - microcode word *w* at 0x2000 + 8 *w*: low half at +0, high half at +4
 
-A write honors ``s_axil_wstrb`` on ``CONTROL``. A store write must have all
-four strobes set, or it gets SLVERR and changes nothing. A read of a store
-half returns that half of the SRAM word. Any other address, and a write to a
-read-only register, gets SLVERR and changes nothing. A read of an unmapped
-address returns 0 with SLVERR. Addresses are decoded in full, so an address
+A write honors ``s_axil_wstrb`` on ``CONTROL``. A write to either half of a
+store word must have all four strobes set, or it gets SLVERR and changes
+nothing, the holding register included. A read of a store half returns that
+half of the SRAM word. Any other address, and a write to a read-only
+register, gets SLVERR and changes nothing. A read of an unmapped address
+returns 0 with SLVERR. Addresses are decoded in full, so an address
 whose bits 1:0 are not zero is unmapped.
 
 ``DESC_LEVEL`` counts a descriptor from the cycle after its handshake until it
@@ -240,6 +241,9 @@ empty, so a descriptor waiting for its program copy shows as busy.
 Transfers and conflicts
 -----------------------
 
+Every valid output on ``host_req_*``, ``cpl_*`` and ``m_axis_*`` stays high,
+with its payload steady, until its handshake.
+
 Descriptors
 ~~~~~~~~~~~
 
@@ -248,8 +252,8 @@ descriptors already in flight towards it. Descriptors are started in queue
 order; ``desc_ready`` never depends on ``desc_valid``. A descriptor with a
 count of zero completes without starting an engine, and its completion can
 come before those of earlier descriptors. Descriptors are started only while
-``CONTROL.enable`` is set; clearing it stops further starts and lets running
-ones finish.
+``CONTROL.enable`` is set. Clearing it stops further launches, and a
+descriptor already launched to an engine runs, as do the running ones.
 
 Completions and order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -286,9 +290,9 @@ Microcode store
 The low half of a word is held in one register for the whole store, and the
 word is written with the high half; so the two halves of a word must be
 written low first, and a high-half write takes whatever low half was written
-last. A low-half write only loads the holding register (``rst_n`` clears it);
-it is answered OKAY and has none of the effects below. A store write, which
-is a high-half write of word *w*:
+last. A low-half write only loads the holding register (``rst_n`` clears
+it, and ``axil_rst_n`` leaves it); it is answered OKAY and has none of the
+effects below. A store write, which is a high-half write of word *w*:
 
 * takes effect before any copy read that the store serves after it, since
   the store serves one access per cycle and the AXI4-Lite access goes first;
@@ -308,8 +312,8 @@ held.
 
 AXI4-Lite accesses are served one at a time. When a read and a write are both
 pending (both accepted into the port, and the write address and data may
-arrive in different cycles), they alternate, starting with the write after
-``axil_rst_n``.
+arrive in different cycles), the kind not served last goes first. Every
+access served counts, and the write goes first after ``axil_rst_n``.
 
 Dispatch and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,11 +340,13 @@ At every clk edge at which ``rst_n`` is low, no handshake takes place on a
 until the first edge at which ``rst_n`` is high again. The first cycle after
 ``rst_n`` rises can carry a descriptor, which is then started normally.
 During ``rst_n``, an AXI4-Lite access already accepted completes with
-SLVERR (a read returns 0), and no new one is accepted. An access is accepted
-only at an ``axil_clk`` edge at which ``rst_n`` is high; a write whose address
-was accepted before ``rst_n`` fell gets SLVERR even if its data comes later. A
-store write that reached the SRAM just before the reset still changes the
-store, although it is answered with SLVERR. After ``rst_n`` rises, the address
+SLVERR (a read returns 0), and a write whose address was accepted before
+``rst_n`` fell gets SLVERR even if its data comes later. The AXI4-Lite readies
+fall at the first ``axil_clk`` edge that samples ``rst_n`` low. An access
+whose handshake falls at an ``axil_clk`` edge at which ``rst_n`` is low
+completes with SLVERR (a read returns 0) and has no other effect. A store
+write that reached the SRAM just before the reset still changes the store,
+although it is answered with SLVERR. After ``rst_n`` rises, the address
 channels open about three ``clk`` cycles later, once the ``clk`` side is
 idle.
 

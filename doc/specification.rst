@@ -40,14 +40,15 @@ Clocks and resets
      - scan shift, ``scan_en`` = 1
 
 ``clk`` and ``axil_clk`` come from one source, with their rising edges aligned
-at every second ``clk`` edge. They are timed as synchronous clocks, so no
-synchronizer is used, and a path between them is single-cycle at 909 ps. The
-crossing uses toggle handshakes in both directions (a request toggle from
-``axil_port`` and a response toggle from the ``clk`` side, each with data held
-steady until the other side answers), so neither side needs to know the phase
-of the other clock. The two clock trees must have the same insertion delay at
-the crossing registers within 20 ps at both the slow and the fast corner,
-and the crossing paths get their own hold repair.
+at every second ``clk`` edge, within the pin skew given in *Datatype pack
+engine integration notes*, section *Clocking*. They are timed as synchronous
+clocks, so no synchronizer is used, and a path between them is single-cycle
+at 909 ps. The crossing uses toggle handshakes in both directions (a request
+toggle from ``axil_port`` and a response toggle from the ``clk`` side, each
+with data held steady until the other side answers), so neither side needs to
+know the phase of the other clock. The two clock trees must have the same
+insertion delay at the crossing registers within 20 ps at both the slow and
+the fast corner, and the crossing paths get their own hold repair.
 
 Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
 domain and ``axil_rst_n`` the ``axil_clk`` domain; neither resets the other.
@@ -63,8 +64,9 @@ domain and ``axil_rst_n`` the ``axil_clk`` domain; neither resets the other.
   valid bit is cleared, so their contents are lost to the logic.
 * ``rst_n`` must be held low for at least two ``clk`` cycles, so that
   ``axil_port`` sees it at an ``axil_clk`` edge.
-* While ``rst_n`` is low, ``axil_port`` accepts no new access, and an access
-  already accepted completes with SLVERR.
+* While ``rst_n`` is low, an access already accepted completes with SLVERR.
+  An access whose handshake falls at an ``axil_clk`` edge at which ``rst_n``
+  is low completes with SLVERR (a read returns 0) and has no other effect.
 * While ``axil_rst_n`` is low, every ``s_axil_*`` ready and valid output is
   low. The core keeps its registers, microcode and traffic. The ``clk`` side
   drops any access state that it holds for ``axil_port``; a store write that
@@ -211,7 +213,8 @@ the word (all updates below take effect together at the end of the cycle):
    level 0 writes only the count and reload. A stride load writes the level's
    stride and target.
 #. When a load and a loop-back or re-entry write the same level in one word,
-   the load wins. Programs are not expected to do this.
+   the load wins, and the levels inner to a level that loops back re-enter
+   with its address plus stride. Programs are not expected to do this.
 
 Level 0 holds a 32-bit count from the descriptor; levels 1 to 7 hold 27-bit
 counts, the width of the count-load field. A count load on level 0 does not
@@ -219,9 +222,11 @@ write its address, so if level 0 also loops back in that word its address
 still steps by its stride; a stride load and a loop-back of one level both
 take effect, since they write different fields.
 
-A count loaded as zero, in the base revision, sets the count-is-1 flag and so
-runs the loop body once, exactly as a count of one. Firmware strips empty
-blocks at commit time, so a zero count does not occur in base programs.
+A count of zero, loaded or restored from the reload value at a re-entry,
+sets the count-is-1 flag, so the loop body runs once, as for a count of one.
+The ECO revision can skip a count load of zero instead (below). Firmware
+strips empty blocks at commit time, so a zero count does not occur in base
+programs.
 
 The engine finishes a program only through the exit of level 0. A program
 that never closes level 0 runs for ever; the engine can then only be
@@ -401,10 +406,22 @@ Output buffer and flit port
 Every flit goes into the output array (64 flits). A side queue in flops holds
 each flit's last flag and byte count, and a message queue holds the message
 identifiers. The packer's write wins over the flit read in the single-port
-array. The flit port in the spine grants one engine per cycle, round robin,
-with a reservation of the cycle at which the flit will reach the spine, so
-flits from columns at different distances never meet on the merge chain. The
-flit port posts the completion of a message when its last flit is accepted
+array.
+
+The flit port in the spine grants one flit per cycle, round robin over every
+engine that has a flit read and not yet granted. Each grant is held back in a
+delay line of the engine's own, so that every flit reaches the spine exactly
+3 + ``WEST`` cycles after its grant, where ``WEST`` = (``NUM_ENGINES`` + 1) / 2
+is the number of west columns. The delay is *e* cycles for a west column *e*
+(*e* < ``WEST``) and 2 ``WEST`` - 1 - *e* for an east column. One grant per
+cycle therefore never meets another flit on a merge chain or at the spine.
+Grants stop only while the flits granted and not yet popped from the spine
+queue fill it. A flit is popped 3 + ``WEST`` + 2 cycles after its grant, and
+the spine queue holds 8 flits, or 16 where 3 + ``WEST`` + 2 exceeds 8 (seven
+and eight engines), so the port carries one flit per cycle at every
+``NUM_ENGINES`` from 3 to 8.
+
+The flit port posts the completion of a message when its last flit is accepted
 on ``m_axis``, or when its empty marker reaches the port. Only the last flit
 of a message can be partial, and ``m_axis_tkeep`` is then a run of ones from
 bit 0.
@@ -474,8 +491,10 @@ slots keep one line every *T* cycles while *L* + 15 + *T* is no more than
   need 1.5 lines per cycle and would be limited by the host bus (one line
   per cycle) first.
 * Dense 8-byte elements at an 8-byte stride use every byte of each line and a
-  line every eight cycles, which allows 489 cycles. The three engines pack 24
-  bytes per cycle, and the goal is 99% of 8 bytes per engine per cycle.
+  line every eight cycles, which allows 489 cycles. The goal is 99% of 8
+  bytes per engine per cycle, and it holds at every ``NUM_ENGINES`` from 3
+  to 8. At eight engines it is 99% of the 64 bytes per cycle of the host and
+  flit buses.
 * One block per line needs a write and a read per line in the single-port
   landing array, so a lone engine runs at no more than one block every two
   cycles, and at the contracted latency at about 64 / (237 + 17) = 0.25 block
@@ -554,8 +573,8 @@ Paths
    * - output read issued to the flit in the head register
      - 3, with ``flit_ready`` to the flit port 1 after the read
    * - grant to the flit at the spine FIFO
-     - 3 + the columns crossed to the spine (4 for engines 1 and 2, 5 for
-       engine 0, at three engines)
+     - 3 + ``WEST`` for every engine (5 at three engines), the grant delay
+       line included
    * - flit arriving at the spine FIFO to ``m_axis_tvalid``
      - 2 (FIFO, port register)
    * - ``m_axis`` acceptance of a last flit to ``cpl_valid``
@@ -587,9 +606,9 @@ Arbitration and conflicts
    * - microcode store
      - the register file's access first, then one copy read
    * - flit grants
-     - an engine is eligible while it has a read flit not yet granted, its
-       arrival cycle at the spine is free, and fewer than eight granted flits
-       have not left the spine FIFO
+     - every engine with a read flit not yet granted takes part. No grant is
+       made while the flits granted and not yet popped fill the spine queue
+       (8 flits, 16 at seven and eight engines)
    * - completion queue
      - the flit port first, then the dispatcher, one completion per cycle
    * - last flit at the spine
@@ -609,19 +628,25 @@ descriptor that may be taken in the current cycle fit in 256 entries.
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
 
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high while the
-port is open, ``rst_n`` is high and the channel's holding register is empty.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are registers.
+Each is high after an ``axil_clk`` edge at which the port is open, ``rst_n``
+is high and the channel's holding register is left empty.
 An accepted access is passed to the ``clk`` side at the next ``axil_clk`` edge
 at which no access is out and no response is held. The ``clk`` side takes it
 at the next ``clk`` edge and decodes it in the following cycle. A register
 access is answered at the end of that cycle, and a store access three cycles
-later. The answer loads
-``s_axil_bvalid`` or ``s_axil_rvalid`` at the next ``axil_clk`` edge, and the
-next access is passed on only after that response has been taken.
+later. The answer loads ``s_axil_bvalid`` or ``s_axil_rvalid`` at the first
+``axil_clk`` edge after the answer is registered, and the next access is
+passed on only after that response has been taken. With nothing waiting and the ready held high, the
+response handshake comes 8 ``clk`` cycles after the access is accepted for a
+register access, and 10 for a store access.
 
-The response registers load whenever their channel is free. While no response
+Each response register loads whenever its channel is free, with the outcome
+of the access that finishes at that edge on either channel. While no response
 is presented, ``s_axil_bresp`` and ``s_axil_rresp`` read SLVERR and
-``s_axil_rdata`` reads 0.
+``s_axil_rdata`` reads 0, except that in the first ``axil_clk`` cycle of an
+OKAY response on one channel, the other channel's response field reads OKAY
+as well.
 
 Reset and idle values
 ~~~~~~~~~~~~~~~~~~~~~
