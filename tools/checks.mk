@@ -9,8 +9,8 @@ SIM_ERROR_LINES = ^ERROR:
 # the testbench with the landing probe bound in
 PROBE_SIM = poppy sim --threads 4 --build-threads 4 $(PROBE_SOURCES) --top dtpack_tb --seed 1
 
-# the testbench built for the engine count given
-flit_share_sim = poppy sim --threads 4 --build-threads 4 -G NUM_ENGINES=$(1) $(FLIT_SHARE_SOURCES) --top dtpack_tb --seed 1
+# the testbench told the engine count given, on sources built for it
+bench_sim = poppy sim --threads 4 --build-threads 4 -G NUM_ENGINES=$(1) $(2) --top dtpack_tb --seed $(or $(3),1)
 
 # equivalence: the synthesis script again for its hints, the reference and the
 # proof. eqcheck refuses paths through links and inputs in its own folder, so
