@@ -373,15 +373,18 @@ landing-probe-1.0:
 
 # Flit shares on a saturated flit port at six and eight engines, with
 # m_axis_tready high and repeating 1,1,1,0,0, and the dense rate of eight
-# engines, each run a build of its own engine count. flit-share-before takes
-# the flit port, round robin, merge stage and model of the revision before
-# the grant fix, whose runs fail.
+# engines, each run a build of its own engine count. The bench never
+# overrides the design's parameters, so each engine count gets a copy of the
+# RTL in the build folder whose top sets that count as its default.
+# flit-share-before takes the flit port, round robin, merge stage and model
+# of the revision before the grant fix, whose runs fail.
 FLIT_SHARE_RUNS = 6:flit_share 6:flit_share:11100 8:flit_share 8:flit_share:11100 8:dense_rate
 FLIT_SHARE_RTL ?= $(RTL_FILES)
 FLIT_SHARE_MODEL ?= model/dtpack_model.sv
 FLIT_SHARE_DIR ?= $(BUILD_DIR)/flit_share/current
-FLIT_SHARE_SOURCES = $(FLIT_SHARE_RTL) $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv \
+FLIT_SHARE_BENCH = $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv \
   $(FLIT_SHARE_MODEL) tb/dtpack_tb_pkg.sv tb/dtpack_tb.sv
+FLIT_SHARE_DEFAULT = ^  parameter int NUM_ENGINES = [0-9]*$$
 FLIT_SHARE_BEFORE = 342f022
 FLIT_SHARE_BEFORE_DIR = $(BUILD_DIR)/flit_share/$(FLIT_SHARE_BEFORE)
 
@@ -391,8 +394,15 @@ flit-share:
 	@rm -rf $(FLIT_SHARE_DIR) && mkdir -p $(FLIT_SHARE_DIR); status=0; \
 	for run in $(FLIT_SHARE_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  name=$$2_$$1$${3:+_$$3}; log=$(FLIT_SHARE_DIR)/$$name.log; \
-	  $(call flit_share_sim,$$1) +test=$$2 $${3:++tready=$$3} > $$log 2>&1; code=$$?; \
+	  name=$$2_$$1$${3:+_$$3}; log=$(FLIT_SHARE_DIR)/$$name.log; rtl=$(FLIT_SHARE_DIR)/rtl_$$1; \
+	  if [ ! -d $$rtl ]; then \
+	    mkdir -p $$rtl && cp $(FLIT_SHARE_RTL) $$rtl/ || exit 1; \
+	    [ $$(grep -c '$(FLIT_SHARE_DEFAULT)' $$rtl/dtpack.sv) -eq 1 ] || { echo "flit-share: no single NUM_ENGINES default in dtpack.sv"; exit 1; }; \
+	    sed -i "s/$(FLIT_SHARE_DEFAULT)/  parameter int NUM_ENGINES = $$1/" $$rtl/dtpack.sv; \
+	    grep -q "^  parameter int NUM_ENGINES = $$1$$" $$rtl/dtpack.sv || { echo "flit-share: NUM_ENGINES not set to $$1"; exit 1; }; \
+	  fi; \
+	  sources=; for file in $(notdir $(FLIT_SHARE_RTL)); do sources="$$sources $$rtl/$$file"; done; \
+	  $(call bench_sim,$$1,$$sources $(FLIT_SHARE_BENCH)) +test=$$2 $${3:++tready=$$3} > $$log 2>&1; code=$$?; \
 	  summary=$$(grep -E "^$$2: [0-9]+ engines" $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "flit-share: $$name passed, $$summary"; \
@@ -413,6 +423,36 @@ flit-share-before:
 	$(MAKE) --no-print-directory flit-share FLIT_SHARE_DIR=$(FLIT_SHARE_BEFORE_DIR)/runs \
 	  FLIT_SHARE_RTL="$(addprefix $(FLIT_SHARE_BEFORE_DIR)/,$(RTL_FILES))" \
 	  FLIT_SHARE_MODEL=$(FLIT_SHARE_BEFORE_DIR)/model/dtpack_model.sv
+
+# The pack rate at host latencies drawn uniformly from 1 to 237 cycles: 32
+# descriptors of 4 KiB on each of the three engines, in 8- and 16-byte blocks,
+# eight simulator seeds each. The rate is measured over the middle three quarters
+# of the bytes. The integration notes' host DMA table quotes the range.
+SPREAD_SEEDS = 1 2 3 4 5 6 7 8
+SPREAD_DIR = $(BUILD_DIR)/spread_latency
+
+.PHONY: spread-latency
+
+spread-latency:
+	@rm -rf $(SPREAD_DIR) && mkdir -p $(SPREAD_DIR); status=0; \
+	for block in 8 16; do \
+	  for seed in $(SPREAD_SEEDS); do \
+	    log=$(SPREAD_DIR)/block$${block}_seed$$seed.log; \
+	    $(call bench_sim,3,$(RTL_FILES) $(FLIT_SHARE_BENCH),$$seed) +test=pack16 +latency_min=1 +per_engine=32 \
+	      +block=$$block > $$log 2>&1; code=$$?; \
+	    rate=$$(sed -n 's/^pack16: .*, \([0-9.]*\) bytes per engine per cycle$$/\1/p' $$log); \
+	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ -n "$$rate" ]; then \
+	      echo "spread-latency: $$block-byte blocks, seed $$seed: $$rate bytes per engine per cycle"; \
+	      echo "$$block $$rate" >> $(SPREAD_DIR)/rates.txt; \
+	    else \
+	      echo "spread-latency: $$block-byte blocks, seed $$seed failed, exit $$code, $${rate:-no rate}"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	awk '{ n[$$1]++; if (!($$1 in lo) || $$2 < lo[$$1]) lo[$$1] = $$2; if ($$2 > hi[$$1]) hi[$$1] = $$2 } \
+	  END { for (b in n) printf "spread-latency: %s-byte blocks, %d seeds: %s to %s bytes per engine per cycle\n", b, n[b], lo[b], hi[b] }' \
+	  $(SPREAD_DIR)/rates.txt | sort -n -k2
 
 # threshold mix, clock gating and utilization at the floorplan and on the
 # final layout

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
 module dtpack_tb #(
+  // the engine count that the design's sources were built with; the bench
+  // never overrides the design's parameters, it checks CONFIG against this
   parameter int NUM_ENGINES = 3
 );
 
@@ -76,9 +78,7 @@ module dtpack_tb #(
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
 
-  dtpack #(
-    .NUM_ENGINES(NUM_ENGINES)
-  ) dut (
+  dtpack dut (
     .clk(clk),
     .axil_clk(axil_clk),
     .rst_n(rst_n),
