@@ -145,9 +145,10 @@ packs 4 KB messages of contiguous blocks.
      - 7.57
      - 7.63
    * - 1 to 237, drawn uniformly (``+latency_min=1 +per_engine=32``, eight
-       seeds), all engines over the middle three quarters of the bytes
-     - 7.96 to 8.01
-     - 15.87 to 15.92
+       simulator seeds, ``make spread-latency``), all engines over the middle
+       three quarters of the bytes
+     - 7.962 to 7.995
+     - 15.876 to 15.920
 
 The other rows are measured at a steady latency.
 
