@@ -22,7 +22,7 @@
      take_map(c, map);
      m.candidates.push_back(c);
    endfunction
-@@ -1067,7 +1068,7 @@
+@@ -1087,7 +1088,7 @@
      reg_expect(REG_DESC_LEVEL, 0);
      reg_expect(REG_CPL_LEVEL, 0);
      reg_expect(REG_DONE_COUNT, 32'(completions_since_reset));
@@ -31,7 +31,7 @@
    endtask
  
    function automatic void set_latency(int minimum, int maximum);
-@@ -1651,15 +1652,16 @@
+@@ -1671,15 +1672,16 @@
      reg_expect(REG_CONFIG, 32'(engines));
      reg_expect(REG_CONTROL, 0);
      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -53,7 +53,7 @@
      check_idle();
  
      // read-only and unmapped addresses
-@@ -2330,6 +2332,8 @@
+@@ -2350,6 +2352,8 @@
      $display("FIGURE cycles %0d", cycle - start);
    endtask
  
@@ -62,7 +62,7 @@
    // sequence
  
    initial begin : main
-@@ -2359,7 +2363,11 @@
+@@ -2379,7 +2383,11 @@
        "pack16": test_pack16();
        "count_bits": test_count_bits();
        "copy_order": test_copy_order();

@@ -772,8 +772,24 @@ module dtpack_tb #(
       fail("completion dropped or changed before cpl_ready");
   endfunction
 
+  // +seed=N seeds the main process, and each clocked process at its first
+  // edge with a seed of its own: $urandom draws from the calling process, so
+  // without this the host latencies and ready patterns followed only the
+  // simulator's seed
+  function automatic void seed_process(int offset);
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed + offset));
+  endfunction
+
+  bit core_side_seeded = 1'b0;
+  bit axil_side_seeded = 1'b0;
+
   always @(posedge clk) begin : core_side
     bit core_up;
+    if (!core_side_seeded) begin
+      core_side_seeded = 1'b1;
+      seed_process(1);
+    end
     cycle = cycle + 1;
     step_model();
     core_up = rst_n;
@@ -818,6 +834,10 @@ module dtpack_tb #(
 
   always @(posedge axil_clk) begin : axil_side
     bit port_up, aw, w, b, ar, r;
+    if (!axil_side_seeded) begin
+      axil_side_seeded = 1'b1;
+      seed_process(2);
+    end
     port_up = axil_rst_n;
     if (axil_low_previous && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite ready or valid high after an edge with axil_rst_n low");
