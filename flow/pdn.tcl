@@ -54,6 +54,33 @@ foreach inst [$block getInsts] {
   }
   set sram_x [expr {[[$inst getBBox] xMin] / 1000.0}]
   set sram_y [expr {[[$inst getBBox] yMin] / 1000.0}]
+  set sram_width [expr {[[$inst getBBox] getDX] / 1000.0}]
+  # The signal pins stand on one vertical edge. The M5 straps keep 1.2 um
+  # from it, centre to edge, on both orientations: at 0.4 um, as the west
+  # edge of a mirrored SRAM had them, the strap, its M4 vias and its M6
+  # crossings took the pin escapes' first tracks, and the router's last
+  # shorts sat over that strip of engine 1's landing SRAM, under the
+  # crossing buses.
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_x [expr {$pin_x + [[$iterm getBBox] xCenter] / 1000.0}]
+      incr pins
+    }
+  }
+  if {$pins == 0} {
+    error "pdn: SRAM [$inst getName] has no signal pins"
+  }
+  set pins_west [expr {$pin_x / $pins < $sram_x + $sram_width / 2}]
+  set m5_clearance 1.2
+  if {$pins_west} {
+    set m5_offset $m5_clearance
+  } else {
+    set m5_offset [expr {fmod($sram_width - $m5_clearance, 1.44)}]
+  }
+  puts [format "pdn: %s pins on the %s edge, M5 straps from %.3f um" [$inst getName] \
+    [expr {$pins_west ? "west" : "east"}] $m5_offset]
   # the first M6 strap is VSS, centred 5.4 um above a VSS rail, and at
   # least 1 um inside the SRAM
   set m6_offset [expr {fmod($core_y + 5.4 - $sram_y - 1.0 + 1000 * 10.8, 10.8) + 1.0}]
@@ -69,7 +96,7 @@ foreach inst [$block getInsts] {
   set pattern [string map [list "\\\[" "\\\\\\\[" "\\\]" "\\\\\\\]"] [$inst getName]]
   define_pdn_grid -name sram_$index -voltage_domains CORE -macro -instances [list "^$pattern\$"] \
     -halo {0 0.2 0 0.2}
-  add_pdn_stripe -grid sram_$index -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.4
+  add_pdn_stripe -grid sram_$index -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset $m5_offset
   add_pdn_stripe -grid sram_$index -layer M6 -width 0.16 -spacing [expr {19 * 0.27 - 0.16}] -pitch 10.8 \
     -offset $m6_offset
   add_pdn_stripe -grid sram_$index -layer M7 -width 0.288 -spacing [expr {2.7 - 0.288}] -pitch 5.4 \

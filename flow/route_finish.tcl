@@ -2,19 +2,45 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # The router goes on from its own wires while markers are left, up to four
 # calls. At the pin edge of engine 1's landing SRAM, where two pin edges
-# share one channel, a call of ten rounds once stopped at 24 shorts that the
-# router held a further call might open.
+# share one channel, a call of ten rounds once stopped at 24 shorts that
+# further calls on the same wires did not open (the router kept putting its
+# best wiring back). Before each further call the nets that a marker names
+# lose their wires, so that the router routes them again whole, along their
+# global routes, among wires that are already legal.
+proc marker_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names [dict create]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
 proc route_closed {} {
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set block [ord::get_db_block]
   for {set call 1} {$call <= 4} {incr call} {
     detailed_route -output_drc $report -verbose 1
     set file [open $report]
     set markers [regexp -all -line {^violation type} [read $file]]
     close $file
     puts "route: call $call left $markers markers"
-    if {$markers == 0} {
+    if {$markers == 0 || $call == 4} {
       return
     }
+    set opened 0
+    foreach name [marker_nets $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr opened
+      }
+    }
+    puts "route: $opened nets named by the markers lose their wires"
   }
 }
 
