@@ -475,4 +475,5 @@ two clock pins at the crossing.
        directions (57 ps setup, 38 ps hold), and *Datatype pack engine
        integration notes*, section *Clocking*, require it of the chip's
        clock tree.
-     - sign-off's timing of the crossing with the 30 ps skew
+     - sign-off's timing of the crossing with the 30 ps skew (runs r14d
+       and r14e, SIGNOFF PASS)

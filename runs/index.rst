@@ -257,3 +257,43 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0 (router); routing, LVS and DRC pass
      - 77,484
      - ``r13_release.rst``
+   * - r14a, r14b
+     - 3
+     - current sources (flit grants, handshakes in core reset, crossing skew); stopped in detailed routing
+     - -6.3 (global route)
+     - -14.7
+     - -2.8 fast (global route)
+     - 3,092 over the adjusted capacity
+     - 24 (router, over engine 1's high landing SRAM)
+     - 77,484
+     - ``r14_grants.rst``
+   * - r14c
+     - 3
+     - SRAM grid's M5 straps 1.2 um from each pin edge; GDS
+     - +14.3 (flow check); +4.4 (sign-off's slack group)
+     - 0
+     - +9.1 fast (flow check); +0.5 (sign-off's slack group)
+     - 2,184 over the adjusted capacity
+     - 0 (router)
+     - 77,484
+     - ``r14_grants.rst``
+   * - r14d
+     - 3
+     - release 1.2 base from a clean checkout of ae95b51; whole sign-off run with --record: SIGNOFF PASS, 29 checks
+     - +4.4 (sign-off), +14.3 (flow check)
+     - 0
+     - +0.5 fast, both modes (sign-off)
+     - 2,184 over the adjusted capacity
+     - 0 (router); routing, LVS and DRC pass
+     - 77,484
+     - ``r14_grants.rst``
+   * - r14e
+     - 3, ECO
+     - ECO on r14d's database; whole sign-off run with --record: SIGNOFF PASS, 30 checks
+     - +10.1 (sign-off), +7.4 (flow)
+     - 0
+     - +0.4 fast, both modes (sign-off)
+     - 
+     - 0 (router); routing, LVS and DRC pass
+     - 77,484
+     - ``r14_grants.rst``
