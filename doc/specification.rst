@@ -773,10 +773,18 @@ spread from 1 to 237 cycles reached 14.9 bytes per engine per cycle against
 the goal of 15.84, because back-to-back responses took the landing array from
 the packer's reads. The outline and the floorplan are unchanged.
 
+Release 1.2 changes the flit port, the merge stage and the AXI4-Lite port
+after the freeze, for failing runs: from five engines up the flit grants
+passed one column for ever, and a handshake at an ``axil_clk`` edge with
+``rst_n`` low was never answered. The outline and the macro placement are
+unchanged.
+
 Power uses M1 and M2 rails with via stacks to M7 straps every 2.7 um, M8
 straps 1.6 um wide every 2.7 um, M9 straps 1.6 um wide every 5.4 um (the
 nets alternating on each layer), and over the SRAMs M5, M6 and M7 straps of
-their own that reach the M4 pins and join the M8 straps. Signals route on M1
+their own that reach the M4 pins and join the M8 straps. An SRAM's M5
+straps keep 1.2 um, centre to edge, from the edge that holds its signal
+pins, which leaves the pin escapes their first tracks. Signals route on M1
 to M7.
 Static IR drop must stay within 3% per rail with each SRAM taken as 3 mW, fed
 from points on M9 at the chip grid's pitch.
