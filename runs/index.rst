@@ -297,3 +297,13 @@ at the slow corner in ps, hold at the fast corner; area is the core's.
      - 0 (router); routing, LVS and DRC pass
      - 77,484
      - ``r14_grants.rst``
+   * - r14f, r14g
+     - 3, base and ECO
+     - release runs (--release) on r14d's and r14e's builds from 4388fc0: SIGNOFF PASS, 30 and 31 checks, record 22 of 22 and 25 of 25
+     - +4.4 and +10.1 (sign-off)
+     - 0
+     - +0.5 and +0.4 fast (sign-off)
+     - 2,184 over the adjusted capacity (base)
+     - 0 (router); routing, LVS and DRC pass
+     - 77,484
+     - ``r14_grants.rst``

@@ -248,3 +248,22 @@ flow's own check read +9.1 ps hold at FF on the same layout. The margin is
 thin and is written down as such; it was not widened in this run.
 
 The figures were committed to ``runs/signoff.csv`` as commit 4388fc0.
+
+r14f and r14g: the release runs
+-------------------------------
+
+Runs r14f and r14g are the release runs on r14d's and r14e's builds from
+commit 4388fc0, side by side: ``make signoff-base SIGNOFF_FLAGS=--release``
+and ``make signoff-eco SIGNOFF_FLAGS=--release``. Every stage of the base's
+build was reused (inputs unchanged) and the project's own checks passed
+again. The ECO target derives and lays out the ECO again; it came out as in
+r14e (417 gates and 7 registers, 424 cells, 97 of 1,284 changed, +7.4 ps
+setup and +9.1 ps hold in the flow). Both ended in SIGNOFF PASS::
+
+  r14f  PASS  record       22 of 22 items passed
+        SIGNOFF PASS dtpack: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  r14g  PASS  record       25 of 25 items passed
+        SIGNOFF PASS dtpack_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each report gives ``release: true`` and nothing not run. r14f took 4,291 s
+and r14g 4,656 s, each with its project checks.
