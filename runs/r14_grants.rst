@@ -1,5 +1,5 @@
 Run r14: flit grants, handshakes in core reset, the landing SRAM's pin strip, and both revisions signed off
-=========================================================================================================
+===========================================================================================================
 
 The sources after release 1.1 change three things (commit b116c37): each
 flit grant waits in a per-engine delay line so that every flit reaches the
